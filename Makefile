@@ -54,12 +54,17 @@ TILE_LIB_SS   := $(BUILD)/tile/base/abstract/bfp_tile_ss.lib
 # included, which ORFS does not track.
 TILE_RTL   = $(CURDIR)/rtl/bfp_pkg.sv $(wildcard $(CURDIR)/rtl/bfp_tile*.sv)
 TILE_HOOKS = $(addprefix $(CURDIR)/flow/bfp_tile/,floorplan.tcl pins.tcl pdn.tcl pdn_check.tcl place_repair.tcl) \
-             $(TILE_CONFIG) $(CURDIR)/flow/common/scan_replace.tcl $(CURDIR)/flow/common/supply_connect.tcl
+             $(TILE_CONFIG) $(addprefix $(CURDIR)/flow/common/,scan_replace.tcl scan_stitch.tcl global_place.tcl \
+             supply_connect.tcl)
+CTS_HOOKS  = $(addprefix $(CURDIR)/flow/common/,pre_cts.tcl post_cts.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-timing tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-timing tile-abstract
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG) $(CURDIR)/flow/common/synth.tcl \
                              $(CURDIR)/flow/common/bfp_clock_gate_icg.v
@@ -71,6 +76,16 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_HOOKS)
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 
 tile-timing: tile-place
 	mkdir -p $(TILE_OUT)
@@ -149,11 +164,17 @@ $(BUILD)/tile/%/abstract/bfp_tile.lef $(BUILD)/tile/%/abstract/bfp_tile_ss.lib:
 	$(MAKE) tile-abstract-of TILE_VARIANT=$*
 
 .PHONY: tile-abstract-of
+# A routed tile gives its views from 6_final with its SPEF, else the placed
+# database stands in. CORNERS is emptied, so that one corner is loaded.
+ABSTRACT_SOURCE_ODB = $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/3_place.odb) \
+                        $(TILE_RESULTS)/3_3_place_gp.odb)
+ABSTRACT_SOURCE_SPEF = $(if $(filter %6_final.odb,$(ABSTRACT_SOURCE_ODB)),$(TILE_RESULTS)/6_final.spef)
+
 tile-abstract-of:
 	for view in WC:ss TC:tt BC:ff; do \
-	  ABSTRACT_ODB=$(firstword $(wildcard $(TILE_RESULTS)/3_place.odb) $(TILE_RESULTS)/3_3_place_gp.odb) \
+	  ABSTRACT_ODB=$(ABSTRACT_SOURCE_ODB) ABSTRACT_SPEF=$(ABSTRACT_SOURCE_SPEF) \
 	  ABSTRACT_DIR=$(TILE_OUT)/abstract ABSTRACT_VIEW=$${view#*:} SDC_DRIVING_CELL=0 \
-	  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNER=$${view%:*} run \
+	  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNER=$${view%:*} CORNERS= run \
 	    RUN_SCRIPT=$(CURDIR)/flow/bfp_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${view#*:} || exit 1; \
 	done
 

@@ -52,6 +52,7 @@ module bfp_tile
   // Stage control
   logic                  t1_valid;
   logic [PHASE_BITS-1:0] t1_phase;
+  logic [PHASE_BITS-1:0] t1_phase_next;
   logic                  t2_valid;
   logic [PHASE_BITS-1:0] t2_phase;
   logic                  t2_buffer;
@@ -103,20 +104,30 @@ module bfp_tile
   );
 
   // Step phases and buffer choice. Passes fill the two buffers in turn.
+  // Each dot lane registers its own copy of the phase from t1_phase_next,
+  // because one register's fan-out to every column select was the tile's
+  // worst path.
+  always_comb begin
+    t1_phase_next = t1_phase;
+    if (reset || op_b_load)
+      t1_phase_next = '0;
+    else if (t1_valid && t1_phase != LAST_PHASE)
+      t1_phase_next = t1_phase + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    t1_phase <= t1_phase_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       t1_valid    <= 1'b0;
-      t1_phase    <= '0;
       fill_buffer <= 1'b0;
     end else if (op_b_load) begin
       t1_valid    <= 1'b1;
-      t1_phase    <= '0;
       fill_buffer <= fill_buffer ^ op_last;
-    end else if (t1_valid) begin
-      if (t1_phase == LAST_PHASE)
-        t1_valid <= 1'b0;
-      else
-        t1_phase <= t1_phase + 1'b1;
+    end else if (t1_valid && t1_phase == LAST_PHASE) begin
+      t1_valid <= 1'b0;
     end
   end
 
@@ -164,7 +175,7 @@ module bfp_tile
       .clk         (clk),
       .a_row       (a_row),
       .b_square    (b_square),
-      .phase       (t1_phase),
+      .phase_next  (t1_phase_next),
       .product_sum (product_sums[lane])
     );
 

@@ -10,7 +10,7 @@ module bfp_tile_dot
   input  logic                           clk,
   input  logic [63:0]                    a_row,
   input  logic [511:0]                   b_square,
-  input  logic [$clog2(STEP_CYCLES)-1:0] phase,
+  input  logic [$clog2(STEP_CYCLES)-1:0] phase_next,
   output logic [17:0]                    product_sum
 );
 
@@ -21,6 +21,7 @@ module bfp_tile_dot
   // constant takes the 32 offsets back, modulo 2**18.
   localparam logic [17:0] SIGN_CORRECTION = 18'(-(256 * 8 * (1 + 4 + 16 + 64)));
 
+  logic [PHASE_BITS-1:0]  phase;
   logic [63:0]            b_column;
   logic [7:0][3:0][9:0]   booth_rows;
   logic [ROWS-1:0][17:0]  partial_rows;
@@ -49,6 +50,11 @@ module bfp_tile_dot
     row       = magnitude ^ {9{negate}};
     return {negate, ~row[8], row[7:0]};
   endfunction
+
+  // T1: the lane's own copy of the step phase
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
 
   // T1: column select
   always_comb begin

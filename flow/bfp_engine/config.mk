@@ -26,6 +26,7 @@ export SDC_FILE         ?= $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
 export TILE_LEF         ?= $(PROJECT_DIR)/build/tile/base/abstract/bfp_tile.lef
 export TILE_SLOW_LIB    ?= $(PROJECT_DIR)/build/tile/base/abstract/bfp_tile_ss.lib
 export TILE_FAST_LIB    ?= $(TILE_SLOW_LIB)
+export TILE_GDS         ?= $(PROJECT_DIR)/build/orfs/results/asap7/bfp_tile/base/6_final.gds
 
 # The SRAMs have a typical view only, which stands in both corner lists.
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -35,6 +36,11 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 export ADDITIONAL_LEFS  = $(TILE_LEF) $(SRAM_LEFS)
 export ADDITIONAL_LIBS  = $(TILE_SLOW_LIB) $(SRAM_LIBS)
+
+# The tile's layout goes into the engine's GDS. The kit's SRAMs are
+# abstracts without a layout, and stay empty cells in it.
+export ADDITIONAL_GDS   = $(TILE_GDS)
+export GDS_ALLOW_EMPTY  = fakeram.*
 
 export CORNER           = WC
 export CORNERS          = slow fast
@@ -82,7 +88,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_DIR)/scan.tcl
-export POST_GLOBAL_PLACE_TCL        = $(COMMON_DIR)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL        = $(COMMON_DIR)/global_place.tcl
+export SCAN_CHAINS                  = 4:clk 5:clk 6:clk 7:hclk
 export POST_DETAIL_PLACE_TCL        = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_ENABLE_PORT             = scan_en
 export SCAN_TIE_CELL                = $(TIELO_CELL_AND_PORT)
@@ -92,3 +99,28 @@ export TNS_END_PERCENT              = 100
 # Repair puts buffers for the far tiles' pins over the tiles, where there
 # are no rows. The legalizer may move them as far as the spine's edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The SRAMs' clock pins are held off the tree builder's macro tree and hung
+# on the register tree after it (pre_cts.tcl, post_cts.tcl). The tiles stay
+# on the builder's macro tree, which allows for their insertion delay from
+# their Liberty. The constraints are read again on the built tree before
+# the stage's only timing repair.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
+export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021); final_rc.tcl gives them the extraction rules'.
+export PRE_FINAL_REPORT_TCL   = $(ENGINE_DIR)/final_rc.tcl
+export SKIP_REPORT_METRICS    = 1

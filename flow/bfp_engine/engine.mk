@@ -13,22 +13,27 @@ ENGINE_OUT       = $(ENGINE_WORK)/out/$(ENGINE_VARIANT)
 # Tile views, by default those of the placed tile
 ENGINE_TILE_LEF ?= $(TILE_LEF)
 ENGINE_TILE_LIB ?= $(TILE_LIB_SS)
+ENGINE_TILE_FF  ?= $(patsubst %_ss.lib,%_ff.lib,$(ENGINE_TILE_LIB))
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ENGINE_WORK) \
   NUM_CORES=$(ENGINE_CORES) DESIGN_CONFIG=$(ENGINE_CONFIG) FLOW_VARIANT=$(ENGINE_VARIANT) \
-  SDC_FILE=$(ENGINE_SDC) TILE_LEF=$(ENGINE_TILE_LEF) TILE_SLOW_LIB=$(ENGINE_TILE_LIB)
+  SDC_FILE=$(ENGINE_SDC) TILE_LEF=$(ENGINE_TILE_LEF) TILE_SLOW_LIB=$(ENGINE_TILE_LIB) \
+  TILE_FAST_LIB=$(ENGINE_TILE_FF)
 
 # As for the tile, the stages after synthesis run through ORFS's do-
 # targets and the dependencies, hook scripts included, are kept here.
 ENGINE_RTL   = $(CURDIR)/rtl/bfp_pkg.sv \
                $(filter-out %/bfp_tile.sv %/bfp_tile_%.sv,$(wildcard $(CURDIR)/rtl/*.sv))
 ENGINE_HOOKS = $(wildcard $(CURDIR)/flow/bfp_engine/*.tcl) $(ENGINE_CONFIG) \
-               $(CURDIR)/flow/common/scan_replace.tcl
+               $(addprefix $(CURDIR)/flow/common/,scan_replace.tcl scan_stitch.tcl global_place.tcl supply_connect.tcl)
 
-.PHONY: engine-synth engine-floorplan engine-place engine-global-place
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-global-place
 engine-synth: $(ENGINE_RESULTS)/1_synth.odb
 engine-floorplan: $(ENGINE_RESULTS)/2_floorplan.odb
 engine-place: $(ENGINE_RESULTS)/3_place.odb
+engine-cts: $(ENGINE_RESULTS)/4_cts.odb
+engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-final: $(ENGINE_RESULTS)/6_final.gds
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_CONFIG) $(ENGINE_TILE_LIB) \
                                $(CURDIR)/flow/common/synth.tcl $(CURDIR)/flow/common/bfp_clock_gate_icg.v
@@ -40,6 +45,16 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_HOOKS)
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 
 # Placed timing at SS and the worst paths, in each mode
 .PHONY: engine-timing

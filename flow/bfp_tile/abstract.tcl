@@ -1,8 +1,8 @@
 # ============================================================================
-# abstract.tcl : LEF and slow-corner Liberty of the placed tile
+# abstract.tcl : LEF and one corner's Liberty of the tile
 # ============================================================================
 
-# One corner is loaded (CORNER=WC), because with several the fast view would
+# One corner is loaded (CORNER=WC, TC or BC, CORNERS empty), because with several the fast view would
 # take the slow clock-to-output. The SDC is read with SDC_DRIVING_CELL=0, so
 # that no port driver is counted into the arcs, and without SIGNOFF_MODE,
 # so that the scan_en arcs are kept.
@@ -10,18 +10,25 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
-read_sdc $::env(TILE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock tree
-# The placed tile has no tree yet, and its clock pin alone would present
-# the whole unbuffered net. A tree built in this session only, and not
-# saved, gives the model an estimated insertion delay and the arcs their
-# propagated clock.
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Clock tree and parasitics
+# A routed tile brings its tree and its extracted SPEF. A placed tile has no
+# tree yet, and its clock pin alone would present the whole unbuffered net:
+# a tree built in this session only, and not saved, then gives the model an
+# estimated insertion delay and the arcs their propagated clock.
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(TILE_SDC)
+  repair_clock_inverters
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # The model starts at the clock pin, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
@@ -34,27 +41,77 @@ write_timing_model -library_name bfp_tile_$view -cell_name bfp_tile $::env(ABSTR
 
 # Abstract and its obstructions
 # The bloated obstructions reach past the outline, over the engine's
-# pin-access gap, so each rectangle is clipped to the tile.
+# pin-access gap, so each rectangle is clipped to the tile. The one on the
+# pin layer also covered the pins, which left the engine's router no way in:
+# it now stops at the pins' inner end, and in the pin column it fills only
+# the gaps between pins, one spacing clear of each.
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/bfp_tile.lef
 
-  set die        [[ord::get_db_block] getDieArea]
+  set block      [ord::get_db_block]
+  set die        [$block getDieArea]
   set width_um   [ord::dbu_to_microns [$die dx]]
   set height_um  [ord::dbu_to_microns [$die dy]]
+  set pin_layer  $::env(PIN_LAYER)
+  set layer      [[[ord::get_db] getTech] findLayer $pin_layer]
+  set spacing_um [ord::dbu_to_microns [$layer getSpacing]]
+
+  # Pin column and pin spans on the pin layer
+  set column_x $width_um
+  set spans    {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $pin_layer} {
+          continue
+        }
+        set column_x [expr {min($column_x, [ord::dbu_to_microns [$box xMin]])}]
+        lappend spans [list [expr {[ord::dbu_to_microns [$box yMin]] - $spacing_um}] \
+                            [expr {[ord::dbu_to_microns [$box yMax]] + $spacing_um}]]
+      }
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+
+  set pin_layer_rects [list [list 0.0 0.0 $column_x $height_um]]
+  set gap_start 0.0
+  foreach span $spans {
+    lassign $span low high
+    if {$low > $gap_start} {
+      lappend pin_layer_rects [list $column_x $gap_start $width_um $low]
+    }
+    set gap_start [expr {max($gap_start, $high)}]
+  }
+  if {$gap_start < $height_um} {
+    lappend pin_layer_rects [list $column_x $gap_start $width_um $height_um]
+  }
+
   set lef_path   $::env(ABSTRACT_DIR)/bfp_tile.lef
   set stream     [open $lef_path r]
   set lef_lines  [split [read $stream] "\n"]
   close $stream
 
-  set clipped_lines {}
+  set clipped_lines  {}
   set in_obstruction 0
+  set obstruction_layer ""
+  set carved 0
   foreach line $lef_lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> obstruction_layer]} {
     }
     if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+      if {$obstruction_layer eq $pin_layer} {
+        if {!$carved} {
+          foreach rect $pin_layer_rects {
+            lappend clipped_lines [format "%s%.3f %.3f %.3f %.3f ;" $lead {*}$rect]
+          }
+          set carved 1
+        }
+        continue
+      }
       set x1 [expr {max(0.0, min($width_um, $x1))}]
       set x2 [expr {max(0.0, min($width_um, $x2))}]
       set y1 [expr {max(0.0, min($height_um, $y1))}]
@@ -66,7 +123,11 @@ if {$view eq "ss"} {
     }
     lappend clipped_lines $line
   }
+  if {!$carved} {
+    utl::error FLW 931 "abstract: no $pin_layer obstruction found to carve"
+  }
   set stream [open $lef_path w]
   puts -nonewline $stream [join $clipped_lines "\n"]
   close $stream
+  utl::info FLW 932 "abstract: $pin_layer obstruction carved around [llength $spans] pins into [llength $pin_layer_rects] rectangles"
 }

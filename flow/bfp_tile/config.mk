@@ -94,7 +94,36 @@ export POST_PDN_TCL          = $(TILE_DIR)/pdn_check.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.64
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place.tcl
+export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk
 export POST_RESIZE_TCL       = $(TILE_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export TNS_END_PERCENT       = 100
+
+# ----------------------------------------------------------------------------
+# Corners, clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Repair sees the slow and the fast corner together, so that hold is
+# repaired at FF while setup is repaired at SS.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
+
+# Timing inside the tile reads 4 to 6 ps worse of hold when timed flat in
+# the engine, so the tile keeps a margin above that.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 12
+
+# The tree is built on an M5 wire estimate, and the constraints are read
+# again on it before the stage's only timing repair.
+export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_SDC           = $(TILE_SDC)
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS    = 1
