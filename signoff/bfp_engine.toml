@@ -78,3 +78,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# Coverage exclusions
+# The result path issues the next output shift only after result_valid of
+# the previous square, so no shift reaches a tile while it rounds, and the
+# round unit's pending slot stays empty.
+[[coverage.exclude]]
+module = "bfp_tile_round"
+text   = ["if (norm_shift_valid && (pending || !start))", "shift <= pending ? pending_shift : norm_shift;"]
+reason = "the result path issues the next output shift only after result_valid of the previous one, so no shift reaches a tile during a rounding and the pending slot stays empty"

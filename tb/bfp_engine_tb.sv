@@ -2588,6 +2588,24 @@ module bfp_engine_tb;
         expect_register(REG_ERROR, 32'h0, ERROR_OVERFLOW | ERROR_EXP_SAT | ERROR_COMMAND, "ERROR after overlapping resets");
       end
 
+      // The fabric side still sees the compute reset for three to four hclk
+      // cycles after rst_n rises. A fabric reset in that window starts a joint
+      // clear that runs on after both resets have ended, and a later one acts
+      // alone.
+      note("both resets: the fabric reset just after the compute reset");
+      for (int gap = 0; gap <= 5; gap++) begin
+        write_register(REG_IRQ_ENABLE, 32'h2, 0, "IRQ_ENABLE");
+        for (int j = 0; j < 2; j++)
+          push_abandoned(random_range(24, 32));
+        repeat (random_range(0, 30)) @(negedge clk);
+        overlapping_resets(1'b1, -gap);
+        wait_compute_ready(hclk_count, HANDSHAKE_HCLK_CYCLES + 2, $sformatf("fabric reset %0d hclk after the compute reset", gap));
+        push_when_ready($sformatf("push after a fabric reset %0d hclk after the compute reset", gap));
+        expect_done_count("after a fabric reset just after the compute reset");
+        expect_done_still(200, "after a fabric reset just after the compute reset");
+        expect_register(REG_ERROR, 32'h0, ERROR_OVERFLOW | ERROR_EXP_SAT | ERROR_COMMAND, "ERROR after a fabric reset just after the compute reset");
+      end
+
       note("both resets: at each cycle after a push and after a completion");
       for (int offset = 0; offset <= 7; offset++) begin
         push_abandoned(32);
