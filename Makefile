@@ -179,6 +179,54 @@ tile-abstract-of:
 	done
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# The tile's views for the engine, from its routed database
+TILE_VIEWS_STAMP = $(TILE_OUT)/abstract/routed.stamp
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS_STAMP)
+
+$(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.gds $(CURDIR)/flow/bfp_tile/abstract.tcl
+	$(MAKE) tile-abstract-of
+	touch $@
+
+# Own checks, each with a planted failure that it must reject
+-include flow/checks_layout.mk flow/checks_flat.mk flow/checks_sim.mk flow/handoff.mk
+
+OWN_CHECKS     := check-utilization check-slvt check-reserved-tracks check-flat-timing \
+                  check-scan check-latency check-four-state
+OWN_CHECKS_BAD := check-layout-bad check-flat-timing-bad check-sim-bad
+
+# Both levels to GDS, sign-off of each, the own checks and the hand-off
+# views. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff signoff-tile signoff-engine own-checks
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views
+	$(MAKE) engine-final
+	status=0; \
+	$(MAKE) signoff-tile   || status=1; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) own-checks     || status=1; \
+	$(MAKE) handoff        || status=1; \
+	exit $$status
+
+signoff-tile:
+	$(SIGNOFF) run signoff/bfp_tile.toml
+
+signoff-engine:
+	$(SIGNOFF) run signoff/bfp_engine.toml
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -200,7 +248,7 @@ ci-model:
 	python3 -m pytest -q model/test_model.py
 
 ci-signoff:
-	$(SIGNOFF) run signoff/bfp_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine_function
+	$(SIGNOFF) run signoff/bfp_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_function
 
 ci-flow:
 	$(MAKE) $(CI_TARGETS) $(CI_VIEWS)

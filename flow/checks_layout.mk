@@ -18,9 +18,10 @@ LAYOUT_CHECK_OPENROAD    = openroad -threads 1 -no_splash -no_init -exit
 
 .PHONY: check-layout check-utilization check-slvt check-reserved-tracks check-layout-bad
 
-# All three run even when one fails, and the target fails if any did.
-check-layout:
-	$(MAKE) --no-print-directory -k check-utilization check-slvt check-reserved-tracks
+LAYOUT_CHECK_UTILIZATION = scripts/check_utilization.py --tile $(LAYOUT_CHECK_TILE_ODB) --engine $(LAYOUT_CHECK_ENGINE_ODB)
+LAYOUT_CHECK_SLVT        = scripts/check_slvt.py --tile $(LAYOUT_CHECK_TILE_ODB) --engine $(LAYOUT_CHECK_ENGINE_ODB)
+LAYOUT_CHECK_TRACKS      = scripts/check_reserved_tracks.py $(LAYOUT_CHECK_ENGINE_ODB) \
+                           $(if $(LAYOUT_CHECK_ENGINE_LEF),--lef $(LAYOUT_CHECK_ENGINE_LEF))
 
 # Each report is kept in LAYOUT_CHECK_OUT and printed, and the target
 # takes the check's own exit status.
@@ -28,16 +29,21 @@ LAYOUT_CHECK_RUN = mkdir -p $(LAYOUT_CHECK_OUT); status=0; \
   $(2) > $(LAYOUT_CHECK_OUT)/$(1).txt || status=$$?; cat $(LAYOUT_CHECK_OUT)/$(1).txt; exit $$status
 
 check-utilization:
-	$(call LAYOUT_CHECK_RUN,utilization,scripts/check_utilization.py \
-	  --tile $(LAYOUT_CHECK_TILE_ODB) --engine $(LAYOUT_CHECK_ENGINE_ODB))
+	$(call LAYOUT_CHECK_RUN,utilization,$(LAYOUT_CHECK_UTILIZATION))
 
 check-slvt:
-	$(call LAYOUT_CHECK_RUN,slvt,scripts/check_slvt.py \
-	  --tile $(LAYOUT_CHECK_TILE_ODB) --engine $(LAYOUT_CHECK_ENGINE_ODB))
+	$(call LAYOUT_CHECK_RUN,slvt,$(LAYOUT_CHECK_SLVT))
 
 check-reserved-tracks:
-	$(call LAYOUT_CHECK_RUN,reserved_tracks,scripts/check_reserved_tracks.py $(LAYOUT_CHECK_ENGINE_ODB) \
-	  $(if $(LAYOUT_CHECK_ENGINE_LEF),--lef $(LAYOUT_CHECK_ENGINE_LEF)))
+	$(call LAYOUT_CHECK_RUN,reserved_tracks,$(LAYOUT_CHECK_TRACKS))
+
+# All three run even when one fails, and the target fails if any did.
+check-layout:
+	status=0; \
+	($(call LAYOUT_CHECK_RUN,utilization,$(LAYOUT_CHECK_UTILIZATION))) || status=1; \
+	($(call LAYOUT_CHECK_RUN,slvt,$(LAYOUT_CHECK_SLVT))) || status=1; \
+	($(call LAYOUT_CHECK_RUN,reserved_tracks,$(LAYOUT_CHECK_TRACKS))) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Planted faults
@@ -62,14 +68,15 @@ reserved = block.getDieArea().xMin() + units(0.016 + 0.192 * 600)
 low = block.getDieArea().yMin() + units(100.0)
 high = low + units(20.0)
 
-# Cells stacked at the core origin up to 60% of the core
+# Cells stacked at the core origin, 2% of the core and at least up to 60%
 if fault == "crowded":
     core = block.getCoreArea()
     master = db.findMaster("DFFHQNx1_ASAP7_75t_L")
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
+    ceiling = max(0.60 * core.dx() * core.dy(), area + 0.02 * core.dx() * core.dy())
     index = 0
-    while area <= 0.60 * core.dx() * core.dy():
+    while area <= ceiling:
         inst = odb.dbInst.create(block, master, f"planted_cell_{index}")
         inst.setLocation(core.xMin(), core.yMin())
         inst.setPlacementStatus("PLACED")
@@ -88,13 +95,13 @@ elif fault == "slvt":
         if twin is not None and swapped % 2:
             inst.swapMaster(twin)
 
-# The west near tile of the lower row 0.48 um further east
+# The west near tile of the lower row moved to 12.48 um from the far one
 elif fault == "channel":
     tile = block.findInst("u_tile_1")
     status = tile.getPlacementStatus()
     x, y = tile.getLocation()
     tile.setPlacementStatus("PLACED")
-    tile.setLocation(x + units(0.48), y)
+    tile.setLocation(block.findInst("u_tile_0").getBBox().xMax() + units(12.48), y)
     tile.setPlacementStatus(status)
 
 # A supply strap whose west edge is 0.048 um from the reserved line, which
@@ -139,20 +146,25 @@ else:
 odb.write_db(db, target)
 endef
 
+# The copies are planted again on every run, because the checked
+# databases are given by path and an older one may stand in.
+.PHONY: check-layout-replant
+check-layout-replant:
+
 $(LAYOUT_CHECK_PLANTED):
 	mkdir -p $@
 
 $(LAYOUT_CHECK_PLANTED)/plant.py: $(LAYOUT_CHECK_FRAGMENT) | $(LAYOUT_CHECK_PLANTED)
 	$(file >$@,$(LAYOUT_CHECK_PLANT))
 
-$(LAYOUT_CHECK_PLANTED)/tile_%.odb: $(LAYOUT_CHECK_TILE_ODB) $(LAYOUT_CHECK_PLANTED)/plant.py
+$(LAYOUT_CHECK_PLANTED)/tile_%.odb: $(LAYOUT_CHECK_TILE_ODB) $(LAYOUT_CHECK_PLANTED)/plant.py check-layout-replant
 	$(LAYOUT_CHECK_OPENROAD) -python $(LAYOUT_CHECK_PLANTED)/plant.py $* $< $@
 
-$(LAYOUT_CHECK_PLANTED)/engine_%.odb: $(LAYOUT_CHECK_ENGINE_ODB) $(LAYOUT_CHECK_PLANTED)/plant.py
+$(LAYOUT_CHECK_PLANTED)/engine_%.odb: $(LAYOUT_CHECK_ENGINE_ODB) $(LAYOUT_CHECK_PLANTED)/plant.py check-layout-replant
 	$(LAYOUT_CHECK_OPENROAD) -python $(LAYOUT_CHECK_PLANTED)/plant.py $* $< $@
 
 # The stock abstract writer covers the whole of M7 with one obstruction.
-$(LAYOUT_CHECK_PLANTED)/engine_stock.lef: $(LAYOUT_CHECK_ENGINE_ODB) | $(LAYOUT_CHECK_PLANTED)
+$(LAYOUT_CHECK_PLANTED)/engine_stock.lef: $(LAYOUT_CHECK_ENGINE_ODB) check-layout-replant | $(LAYOUT_CHECK_PLANTED)
 	echo "read_db $<"              >  $(LAYOUT_CHECK_PLANTED)/abstract.tcl
 	echo "write_abstract_lef $@"   >> $(LAYOUT_CHECK_PLANTED)/abstract.tcl
 	$(LAYOUT_CHECK_OPENROAD) $(LAYOUT_CHECK_PLANTED)/abstract.tcl

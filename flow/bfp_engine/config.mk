@@ -72,7 +72,6 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 # pins.tcl places every port, so the stock pin placer stands aside.
 export PRE_FLOORPLAN_TCL    = $(ENGINE_DIR)/die.tcl
 export FOOTPRINT_TCL        = $(ENGINE_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(ENGINE_DIR)/reserved_tracks.tcl
 
 export MACRO_PLACEMENT_TCL  = $(ENGINE_DIR)/macros.tcl
 export TAPCELL_TCL          = $(ENGINE_DIR)/rows.tcl
@@ -89,6 +88,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL        = $(COMMON_DIR)/global_place.tcl
+export SCAN_ORDER                   = gate
 export SCAN_CHAINS                  = 4:clk 5:clk 6:clk 7:hclk
 export POST_DETAIL_PLACE_TCL        = $(COMMON_DIR)/supply_connect.tcl
 export SCAN_ENABLE_PORT             = scan_en
@@ -112,6 +112,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {150 60}
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export TILE_CLOCK_LATENCY    ?= $(shell cat $(patsubst %_ss.lib,%_ss.latency,$(TILE_SLOW_LIB)) 2>/dev/null)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc

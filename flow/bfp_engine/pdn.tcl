@@ -30,10 +30,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
 # M7 straps are of minimum width on the two free tracks after a reserved
-# one, VDD on the first and VSS on the second. The pitch is a whole number
-# of reserved-track periods, so no strap ever lands on a reserved track.
+# one, VSS on the first and VDD on the second (pdngen's order). The pitch
+# is a whole number of reserved-track periods, so no strap ever lands on a
+# reserved track.
+# pdngen's offset is the first strap's centre line, here the first free
+# track's. pdngen also drops a strap that stands at minimum spacing from a
+# routing blockage, so the reserved-track blockages are made after the grid
+# (post_pdn.tcl).
 set m7_period [expr { $::floorplan(m7_pitch) * $::floorplan(m7_reserved_each) }]
-set m7_first  [expr { $::floorplan(m7_offset) + $::floorplan(m7_pitch) - 0.016 }]
+set m7_first  [expr { $::floorplan(m7_offset) + $::floorplan(m7_pitch) }]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 \
   -pitch [expr { 22 * $m7_period }] -offset $m7_first
 

@@ -4,6 +4,9 @@
 
 set block [ord::get_db_block]
 
+# Reserved M7 tracks, blocked once the grid stands (see pdn.tcl)
+source $::env(ENGINE_DIR)/reserved_tracks.tcl
+
 # Supply pins
 # pdngen leaves a pin stub wherever a strap meets the die's west edge (M6
 # and M8). Those go, and the supply pins are the M8 and M9 straps alone.

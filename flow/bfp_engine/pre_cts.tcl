@@ -1,15 +1,26 @@
 # ============================================================================
-# pre_cts.tcl : SRAM clock pins off the tree builder's nets
+# pre_cts.tcl : SRAM and tile clock pins off the tree builder's nets
 # ============================================================================
 
 # The tree builder puts SRAMs and tiles on one macro tree, which clocks the
-# SRAMs well before the spine's registers. Their clock pins leave the net
-# here and join the register tree's leaves after it is built (post_cts.tcl).
+# SRAMs well before the spine's registers, and its allowance for insertion
+# delay spread the registers' own latency over 500 ps. The SRAMs' and the
+# tiles' clock pins leave the net here and are hung on the register tree
+# after it is built (post_cts.tcl), which is built without that allowance
+# (CTS_ARGS).
 source $::env(COMMON_DIR)/pre_cts.tcl
 
 set ::sram_clock_pins {}
+set ::tile_clock_pins {}
 foreach instance [[ord::get_db_block] getInsts] {
-  if {![string match fakeram* [[$instance getMaster] getName]]} {
+  set master [[$instance getMaster] getName]
+  if {$master eq "bfp_tile"} {
+    set pin [$instance findITerm clk]
+    lappend ::tile_clock_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+    continue
+  }
+  if {![string match fakeram* $master]} {
     continue
   }
   set pin [$instance findITerm clk]
@@ -20,4 +31,4 @@ foreach instance [[ord::get_db_block] getInsts] {
   lappend ::sram_clock_pins [list $pin [$net getName]]
   $pin disconnect
 }
-utl::info FLW 942 "pre_cts: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+utl::info FLW 942 "pre_cts: [llength $::sram_clock_pins] SRAM and [llength $::tile_clock_pins] tile clock pins held off the tree"

@@ -37,6 +37,29 @@ set_clock_latency -source 0 [all_clocks]
 # with the slow view.
 set view [string tolower $::env(ABSTRACT_VIEW)]
 file mkdir $::env(ABSTRACT_DIR)
+
+# Mean clock latency of the tile's registers from its clock pin, in ps,
+# which the engine's tree allows for when it hangs the tile's clock pin.
+set latency_sum   0.0
+set latency_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDF* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  set latency_sum   [expr {$latency_sum + $arrival}]
+  incr latency_count
+}
+if {$latency_count == 0} {
+  utl::error FLW 933 "abstract: no register clock arrival found"
+}
+set stream [open $::env(ABSTRACT_DIR)/bfp_tile_$view.latency w]
+puts $stream [format "%.1f" [expr {$latency_sum / $latency_count}]]
+close $stream
+utl::info FLW 934 "abstract: mean register clock latency [format %.1f [expr {$latency_sum / $latency_count}]] ps over $latency_count registers ($view)"
 write_timing_model -library_name bfp_tile_$view -cell_name bfp_tile $::env(ABSTRACT_DIR)/bfp_tile_$view.lib
 
 # Abstract and its obstructions

@@ -95,6 +95,7 @@ export POST_PDN_TCL          = $(TILE_DIR)/pdn_check.tcl
 
 export PLACE_DENSITY         = 0.64
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place.tcl
+export SCAN_ORDER            = gate
 export SCAN_CHAINS           = 0:clk 1:clk 2:clk 3:clk
 export POST_RESIZE_TCL       = $(TILE_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
@@ -111,9 +112,16 @@ export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
 
 # Timing inside the tile reads 4 to 6 ps worse of hold when timed flat in
-# the engine, so the tile keeps a margin above that.
-export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 12
+# the engine, so the tile keeps a margin above that. Setup after routing
+# came out up to 25 ps worse than the tree stage's estimate.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 10
+
+# Repair holds slew and capacitance 20% and 10% inside Liberty's limits,
+# because it reads them at the slow corner, and the fast corner's slew
+# limit is the tighter (0.32 ns; 25 pins over it without a margin).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 
 # The tree is built on an M5 wire estimate, and the constraints are read
 # again on it before the stage's only timing repair.

@@ -3,15 +3,23 @@
 # ============================================================================
 
 # SCAN_CHAINS lists "index:clock_port" pairs, for example "0:clk 1:clk".
-# Each chain runs from scan_in[index] through the flops of its clock, in
-# serpentine order over horizontal bands, to scan_out[index]. A flop's SI
-# takes the previous flop's QN, so the chain inverts at every flop. No chain
-# ends on a synchronizer's first stage.
+# Each chain runs from scan_in[index] through the flops of its clock to
+# scan_out[index]. A flop's SI takes the previous flop's QN, so the chain
+# inverts at every flop. No chain ends on a synchronizer's first stage.
+#
+# The tree builder clocks a clock gate's registers well after the ungated
+# ones, and a chain hop across that skew needs hold buffers. Flops are
+# therefore ordered by their clock gate first where SCAN_ORDER is "gate",
+# and by place within each gate's group (serpentine over rows), so that a
+# chain crosses from one group to another only a few times. With "place"
+# the gate is not looked at.
 
 set stitch_block [ord::get_db_block]
 
-# Clock port of a flop, traced back through buffers, inverters and clock gates
+# Clock port of a flop, traced back through buffers, inverters and clock
+# gates; the first clock gate met is kept in ::stitch_gate.
 proc stitch_clock_port {iterm} {
+  set ::stitch_gate ""
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
@@ -35,6 +43,9 @@ proc stitch_clock_port {iterm} {
     set instance [$driver getInst]
     set master   [[$instance getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$::stitch_gate eq ""} {
+        set ::stitch_gate [$instance getName]
+      }
       set net [[$instance findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$instance findITerm A] getNet]
@@ -55,6 +66,7 @@ proc stitch_port_net {block name} {
 
 # Flops by clock
 array set domain_flops {}
+array set flop_gate {}
 set flop_total 0
 foreach instance [$stitch_block getInsts] {
   if {![string match SDF* [[$instance getMaster] getName]]} {
@@ -65,6 +77,7 @@ foreach instance [$stitch_block getInsts] {
     utl::error FLW 922 "scan_stitch: no clock port found for [$instance getName]"
   }
   lappend domain_flops($clock) $instance
+  set flop_gate($instance) $::stitch_gate
   incr flop_total
 }
 
@@ -97,26 +110,53 @@ foreach clock [lsort [array names domain_chains]] {
     utl::error FLW 924 "scan_stitch: clock $clock has [llength $flops] flops for $chain_count chains"
   }
 
-  # Horizontal bands of equal flop count, one chain each
-  set by_y       [lsort -integer -index 1 [lmap flop $flops {
-    list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0]
-  }]]
-  set per_chain  [expr {int(ceil(double([llength $by_y]) / $chain_count))}]
-
-  for {set band 0} {$band < $chain_count} {incr band} {
-    set index   [lindex $chains $band]
-    set members [lrange $by_y [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
-
-    # Serpentine over rows of about 20 flops within the band
-    set ordered {}
+  # Serpentine over rows of about 20 flops, lowest first
+  proc serpentine {members} {
+    set by_y [lsort -integer -index 1 [lmap flop $members {
+      list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0]
+    }]]
+    set ordered  {}
     set row_size 20
-    for {set start 0} {$start < [llength $members]} {incr start $row_size} {
-      set row [lsort -integer -index 2 [lrange $members $start [expr {$start + $row_size - 1}]]]
+    for {set start 0} {$start < [llength $by_y]} {incr start $row_size} {
+      set row [lsort -integer -index 2 [lrange $by_y $start [expr {$start + $row_size - 1}]]]
       if {($start / $row_size) % 2} {
         set row [lreverse $row]
       }
       lappend ordered {*}[lmap item $row {lindex $item 0}]
     }
+    return $ordered
+  }
+
+  # "place": horizontal bands of equal flop count, one chain each.
+  # "gate": clock gate groups one after another, split into equal chains.
+  set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+  set chain_lists {}
+  if {$::env(SCAN_ORDER) eq "gate"} {
+    set groups {}
+    foreach entry [lsort -index 0 [lmap flop $flops {list $flop_gate($flop) $flop}]] {
+      dict lappend groups [lindex $entry 0] [lindex $entry 1]
+    }
+    set ordered_all {}
+    dict for {gate members} $groups {
+      lappend ordered_all {*}[serpentine $members]
+    }
+    for {set band 0} {$band < $chain_count} {incr band} {
+      lappend chain_lists [lrange $ordered_all [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
+    }
+  } elseif {$::env(SCAN_ORDER) eq "place"} {
+    set by_y [lmap item [lsort -integer -index 1 [lmap flop $flops {
+      list $flop [lindex [$flop getLocation] 1]
+    }]] {lindex $item 0}]
+    for {set band 0} {$band < $chain_count} {incr band} {
+      lappend chain_lists [serpentine [lrange $by_y [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]]
+    }
+  } else {
+    utl::error FLW 929 "scan_stitch: SCAN_ORDER is $::env(SCAN_ORDER), not place or gate"
+  }
+
+  for {set band 0} {$band < $chain_count} {incr band} {
+    set index   [lindex $chains $band]
+    set ordered [lindex $chain_lists $band]
 
     # A synchronizer's first stage never ends a chain
     set last [lindex $ordered end]

@@ -115,10 +115,14 @@ set_input_delay  {*}$fabric  -min 0                     [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric  -max $fabric_chain_budget  [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric  -min 0                     [get_ports {scan_out[7]}]
 
-set_input_delay {*}$compute -max [expr {0.25 * $compute_period}] [get_ports scan_en]
-set_input_delay {*}$compute -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric  -max [expr {0.25 * $fabric_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric  -min 0 -add_delay [get_ports scan_en]
+# In the flow's view scan_en has no input delay: its one bound is the
+# exception below, counted from the port.
+if {$mode ne "flow"} {
+  set_input_delay {*}$compute -max [expr {0.25 * $compute_period}] [get_ports scan_en]
+  set_input_delay {*}$compute -min 0 [get_ports scan_en]
+  set_input_delay {*}$fabric  -max [expr {0.25 * $fabric_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric  -min 0 -add_delay [get_ports scan_en]
+}
 
 # Compute reset
 # rst_n is counted from the compute clock's edge. Its only bound is the
