@@ -192,8 +192,11 @@ $(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.gds $(CURDIR)/flow/bfp_tile/abstrac
 	$(MAKE) tile-abstract-of
 	touch $@
 
-# Own checks, each with a planted failure that it must reject
--include flow/checks_layout.mk flow/checks_flat.mk flow/checks_sim.mk flow/handoff.mk
+# Hand-off views, then the own checks, each with a planted failure that it
+# must reject. The reserved-track check reads the engine's hand-off LEF.
+LAYOUT_CHECK_ENGINE_LEF = $(ENGINE_OUT)/abstract/bfp_engine.lef
+include flow/handoff.mk flow/checks_layout.mk flow/checks_flat.mk
+-include flow/checks_sim.mk
 
 OWN_CHECKS     := check-utilization check-slvt check-reserved-tracks check-flat-timing \
                   check-scan check-latency check-four-state
@@ -209,8 +212,8 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile   || status=1; \
 	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) own-checks     || status=1; \
 	$(MAKE) handoff        || status=1; \
+	$(MAKE) own-checks     || status=1; \
 	exit $$status
 
 signoff-tile:

@@ -113,10 +113,16 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-export TILE_CLOCK_LATENCY    ?= $(shell cat $(patsubst %_ss.lib,%_ss.latency,$(TILE_SLOW_LIB)) 2>/dev/null)
+export TILE_CLOCK_LATENCY    ?= $(shell cat $(patsubst %.lib,%.latency,$(TILE_SLOW_LIB)) 2>/dev/null)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
+
+# The SRAMs' clock comes 60 ps before the registers' (50 ps of hold at
+# their inputs and 10 ps of margin). Hold repair may add buffers up to half
+# the instance count, for the tile ports and scan hops.
+export SRAM_CLOCK_ADVANCE     = 60
+export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 50
 
 # ----------------------------------------------------------------------------
 # Routing and reports

@@ -1,10 +1,14 @@
 # ============================================================================
-# post_cts.tcl : SRAM and tile clock pins on the register tree, then repair
+# post_cts.tcl : clock structure of the engine around the built tree
 # ============================================================================
 
-# Each SRAM clock pin joins the leaf net of the nearest register that the
-# same root clocks through tree buffers alone (no clock gate between), so
-# that the SRAM is clocked with the registers around it.
+# The tree builder balances the registers of each clock root and of each
+# clock gate apart. This script then joins them into one structure, per
+# clock: a delay on the trunk below the root buffer, each clock gate hung
+# where its subtree ends with the ungated registers, the SRAMs a set time
+# earlier, and each tile early by its own insertion delay. Timing repair
+# follows on the finished structure.
+
 set block [ord::get_db_block]
 
 # Root net of a register's clock pin, through buffers and inverters only
@@ -34,134 +38,305 @@ proc leaf_root {net} {
   return ""
 }
 
-# Candidate leaves: registers on ungated branches, by root
-array set leaves {}
-array set root_of {}
-foreach instance [$block getInsts] {
-  if {![string match SDF* [[$instance getMaster] getName]]} {
-    continue
-  }
-  set net [[$instance findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists root_of($name)]} {
-    set root_of($name) [leaf_root $net]
-  }
-  if {$root_of($name) ne ""} {
-    lappend leaves($root_of($name)) [list {*}[$instance getLocation] $net]
-  }
-}
-
-foreach entry $::sram_clock_pins {
-  lassign $entry pin root
-  if {![info exists leaves($root)]} {
-    utl::error FLW 943 "post_cts: no register leaf of $root for [[$pin getInst] getName]"
-  }
-  lassign [[$pin getInst] getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves($root) {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best          $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  utl::info FLW 944 "post_cts: [[$pin getInst] getName]/clk on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um off"
-}
-
-
-# Tiles
-# A tile's registers are clocked TILE_CLOCK_LATENCY after its clock pin
-# (the mean from the tile's routed slow view). Each tile's pin gets a
-# buffer of its own, fed from the ungated tree net whose slow arrival is
-# nearest to the spine registers' mean arrival less that latency and the
-# buffer, so that the tile's registers are clocked with the spine's.
+# Clock gates
+# The builder, told to leave insertion delay alone (CTS_ARGS), hangs each
+# clock gate on a leaf, and the gate's own subtree then clocks its
+# registers some 200 ps after the ungated ones. Each gate moves up to the
+# tree net whose arrival, plus the gate's subtree, meets the ungated
+# registers' mean arrival, so that gated and ungated registers are clocked
+# together.
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
-set register_sum   0.0
-set register_count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    set register_sum [expr {$register_sum + $arrival}]
-    incr register_count
+proc pin_arrival {instance pin} {
+  set arrival [get_property [get_pins "[$instance getName]/$pin"] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    return ""
+  }
+  return $arrival
+}
+
+# Registers clocked from a net through buffers and inverters
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    set master   [[$instance getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $instance
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set output [[$instance findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[registers_below $output]
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port of a register, through buffers, inverters and clock gates
+proc stitch_domain {instance} {
+  set net [[$instance findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+proc mean_arrival {instances pin} {
+  set sum   0.0
+  set count 0
+  foreach instance $instances {
+    set arrival [pin_arrival $instance $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Tree nets of a root: outputs of buffers that the root reaches without a
+# gate, with their arrival and place. The port's own net stays out: it
+# should drive the root buffer alone.
+proc tree_nets {block root} {
+  set nets {}
+  foreach instance [$block getInsts] {
+    if {![string match BUF* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL" || [leaf_root $output] ne $root} {
+      continue
+    }
+    set arrival [pin_arrival $instance Y]
+    if {$arrival ne ""} {
+      lappend nets [list $output $arrival {*}[$instance getLocation]]
+    }
+  }
+  return $nets
+}
+
+# Of the nets within 15 ps of a target arrival the nearest, else the
+# nearest in time
+proc pick_net {nets target x y} {
+  set best ""
+  foreach entry $nets {
+    lassign $entry net arrival net_x net_y
+    set miss     [expr {abs($arrival - $target)}]
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set cost     [expr {($miss > 15.0 ? 1e9 + $miss * 1e6 : 0) + $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      [list $net $arrival]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Root buffer of a clock: the buffer on the port's net
+proc root_buffer {block root} {
+  foreach iterm [[$block findNet $root] getITerms] {
+    set instance [$iterm getInst]
+    if {[string match BUF* [[$instance getMaster] getName]]} {
+      return $instance
+    }
+  }
+  utl::error FLW 950 "post_cts: no root buffer on $root"
+}
+
+proc clock_sinks {block root} {
+  set ungated {}
+  set gates   {}
+  foreach instance [$block getInsts] {
+    set master [[$instance getMaster] getName]
+    if {![string match SDF* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    set net [[$instance findITerm CLK] getNet]
+    if {$net eq "NULL" || [leaf_root $net] ne $root} {
+      continue
+    }
+    if {[string match ICG* $master]} {
+      lappend gates $instance
+    } else {
+      lappend ungated $instance
+    }
+  }
+  return [list $ungated $gates]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A macro clock pin gets a buffer of its own, placed halfway between the
+# tree buffer that drives the chosen net and the pin, which halves the
+# longest wire of the two.
+proc hang_pin {block pin net name} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "${name}_clock_buffer"]
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  set pin_box [$pin getBBox]
+  set sink_x  [$pin_box xMin]
+  set sink_y  [$pin_box yMin]
+  set driver_x $sink_x
+  set driver_y $sink_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+foreach root {clk hclk} {
+  lassign [clock_sinks $block $root] ungated gates
+  set ungated_mean [mean_arrival $ungated CLK]
+  if {$ungated_mean eq ""} {
+    utl::error FLW 948 "post_cts: no ungated register arrival on $root"
+  }
+  set root_instance [root_buffer $block $root]
+  set root_arrival  [pin_arrival $root_instance Y]
+
+  # Each gate's subtree depth, and how late the ungated tree must be for
+  # the deepest gate, hung at the root buffer, to keep up
+  set depths  {}
+  set deepest 0.0
+  foreach gate $gates {
+    set below        [registers_below [[$gate findITerm GCLK] getNet]]
+    set gated_mean   [mean_arrival $below CLK]
+    set gate_arrival [pin_arrival $gate CLK]
+    if {$gated_mean eq "" || $gate_arrival eq ""} {
+      continue
+    }
+    set depth [expr {$gated_mean - $gate_arrival}]
+    lappend depths [list $gate $depth [llength $below]]
+    set deepest [expr {max($deepest, $depth)}]
+  }
+  set delay [expr {$root_arrival + 10.0 + $deepest - $ungated_mean}]
+
+  # Trunk delay: buffers between the root buffer and the rest of the tree
+  set chain 0
+  if {$delay > 10.0} {
+    set root_net [[$root_instance findITerm Y] getNet]
+    set loads    [lmap iterm [$root_net getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+    }]
+    set count    [expr {int(ceil($delay / 25.0))}]
+    set driver   $root_net
+    lassign [$root_instance getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $buffer_master "${root}_trunk_delay_$index"]
+      set net    [odb::dbNet_create $block "${root}_trunk_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $driver
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set driver $net
+      incr chain
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driver
+    }
+    estimate_parasitics -placement
+    set ungated_mean [mean_arrival $ungated CLK]
+  }
+  utl::info FLW 951 "post_cts: $root trunk delayed by $chain buffers for [format %.0f $delay] ps, ungated registers now at [format %.0f $ungated_mean] ps"
+
+  # Gates onto the tree net whose arrival and their depth meet the
+  # ungated registers' mean
+  set nets [tree_nets $block $root]
+  foreach entry $depths {
+    lassign $entry gate depth count
+    set target [expr {$ungated_mean - $depth}]
+    lassign [$gate getLocation] x y
+    lassign [pick_net $nets $target $x $y] net arrival
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    utl::info FLW 949 "post_cts: [$gate getName] ($count registers, [format %.0f $depth] ps deep) on [$net getName] at [format %.0f $arrival] ps, target [format %.0f $target] ps"
   }
 }
-if {$register_count == 0} {
+estimate_parasitics -placement
+
+# SRAMs
+# Each SRAM clock pin is hung, through a buffer of its own on the tree net
+# nearest in place among those within 15 ps of the target (less 20 ps for
+# the buffer), SRAM_CLOCK_ADVANCE before the compute registers' mean
+# arrival. The SRAMs' inputs need 50 ps of hold at every
+# corner, which that skew gives them without a delay buffer on each of
+# some 2,400 pins; their read data leaves earlier in turn.
+lassign [clock_sinks $block clk] ungated gates
+set sram_target [expr {[mean_arrival $ungated CLK] - $::env(SRAM_CLOCK_ADVANCE)}]
+set nets        [tree_nets $block clk]
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root
+  lassign [[$pin getInst] getLocation] x y
+  lassign [pick_net $nets [expr {$sram_target - 20.0}] $x $y] net arrival
+  hang_pin $block $pin $net [string map {/ _} [[$pin getInst] getName]]
+  utl::info FLW 944 "post_cts: [[$pin getInst] getName]/clk on [$net getName] at [format %.0f $arrival] ps, target [format %.0f $sram_target] ps"
+}
+estimate_parasitics -placement
+
+# Tiles
+# A tile's registers are clocked TILE_CLOCK_LATENCY after its clock pin
+# (the mean from the tile's routed slow view). Each tile's pin gets a
+# buffer of its own on the tree net whose slow arrival is nearest to the
+# compute registers' mean arrival less that latency and the buffer, so
+# that the tile's registers are clocked with the spine's.
+
+# Compute-clock registers, gated ones included (their trace stops at the
+# gate and gives no root)
+set registers {}
+foreach instance [$block getInsts] {
+  if {![string match SDF* [[$instance getMaster] getName]]} {
+    continue
+  }
+  set root [leaf_root [[$instance findITerm CLK] getNet]]
+  if {$root eq "clk" || ($root eq "" && [stitch_domain $instance] eq "clk")} {
+    lappend registers $instance
+  }
+}
+set register_mean [mean_arrival $registers CLK]
+if {$register_mean eq ""} {
   utl::error FLW 945 "post_cts: no register arrival on clk"
 }
-set register_mean  [expr {$register_sum / $register_count}]
-set buffer_delay   20.0
-set target         [expr {$register_mean - $::env(TILE_CLOCK_LATENCY) - $buffer_delay}]
-
-set candidates {}
-foreach instance [$block getInsts] {
-  if {![string match BUF* [[$instance getMaster] getName]]} {
-    continue
-  }
-  set input [[$instance findITerm A] getNet]
-  set output [[$instance findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || [leaf_root $output] ne "clk"} {
-    continue
-  }
-  set arrival [get_property [get_pins [$instance getName]/Y] arrival_max_rise]
-  if {[string is double -strict $arrival]} {
-    lappend candidates [list $output $arrival {*}[$instance getLocation]]
-  }
-}
-set root_net [$block findNet clk]
-set root_box [[lindex [$root_net getBTerms] 0] getBBox]
-lappend candidates [list $root_net 0.0 [$root_box xMin] [$root_box yMin]]
-
-set rows_left  {}
-set rows_right {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set rows_left  [expr {$rows_left  eq "" ? [$box xMin] : min($rows_left,  [$box xMin])}]
-  set rows_right [expr {$rows_right eq "" ? [$box xMax] : max($rows_right, [$box xMax])}]
-}
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set dbu           [$block getDbUnitsPerMicron]
+set buffer_delay 20.0
+set target       [expr {$register_mean - $::env(TILE_CLOCK_LATENCY) - $buffer_delay}]
+set nets         [tree_nets $block clk]
 
 foreach entry $::tile_clock_pins {
   lassign $entry pin root
-  set tile [$pin getInst]
+  set tile    [$pin getInst]
   set pin_box [$pin getBBox]
   set pin_x   [$pin_box xMin]
   set pin_y   [$pin_box yMin]
+  lassign [pick_net $nets $target $pin_x $pin_y] best best_time
 
-  # Nearest candidate within 15 ps of the target, else the nearest in time
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival x y
-    set miss     [expr {abs($arrival - $target)}]
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set cost     [expr {($miss > 15.0 ? 1e9 + $miss * 1e6 : 0) + $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best      $net
-      set best_cost $cost
-      set best_time $arrival
-    }
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master "[$tile getName]_clock_buffer"]
-  set net    [odb::dbNet_create $block "[$tile getName]_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set buffer_x [expr {min(max($pin_x, $rows_left + 2 * $dbu), $rows_right - 4 * $dbu)}]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
+  hang_pin $block $pin $best [$tile getName]
   utl::info FLW 946 "post_cts: [$tile getName]/clk on [$best getName] ([format %.1f $best_time] ps, target [format %.1f $target] ps)"
 }
-utl::info FLW 947 "post_cts: spine registers' mean clock arrival [format %.1f $register_mean] ps over $register_count, tile latency $::env(TILE_CLOCK_LATENCY) ps"
+utl::info FLW 947 "post_cts: compute registers' mean clock arrival [format %.1f $register_mean] ps, tile latency $::env(TILE_CLOCK_LATENCY) ps"
 
 source $::env(COMMON_DIR)/post_cts.tcl

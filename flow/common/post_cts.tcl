@@ -9,7 +9,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty POST_CTS_REPAIR_ARGS]
 
 set_placement_padding -global \
   -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
