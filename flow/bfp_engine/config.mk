@@ -119,10 +119,11 @@ export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
 
 # The SRAMs' clock comes 60 ps before the registers' (50 ps of hold at
-# their inputs and 10 ps of margin). Hold repair may add buffers up to half
-# the instance count, for the tile ports and scan hops.
+# their inputs and 10 ps of margin). Hold repair may add as many buffers
+# as there are instances, so that the stage always ends and its misses can
+# be read.
 export SRAM_CLOCK_ADVANCE     = 60
-export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 50
+export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 100
 
 # ----------------------------------------------------------------------------
 # Routing and reports

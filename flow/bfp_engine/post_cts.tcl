@@ -206,6 +206,26 @@ proc hang_pin {block pin net name} {
   }
   $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Once hung, a macro's clock pin arrives later than its tree net by the
+# buffer and the wires. Where it misses its target by more than 15 ps,
+# the buffer moves to the tree net that is earlier or later by that miss.
+proc refine_pin {nets pin buffer target} {
+  set instance [$pin getInst]
+  set arrival  [pin_arrival $instance [[$pin getMTerm] getName]]
+  if {$arrival eq "" || abs($arrival - $target) <= 15.0} {
+    return
+  }
+  set input     [$buffer findITerm A]
+  set net       [$input getNet]
+  set net_time  [pin_arrival $buffer A]
+  lassign [[$pin getInst] getLocation] x y
+  lassign [pick_net $nets [expr {$net_time - ($arrival - $target)}] $x $y] better better_time
+  $input disconnect
+  $input connect $better
+  utl::info FLW 952 "post_cts: [$instance getName] clock at [format %.0f $arrival] ps for [format %.0f $target] ps, buffer moved from [$net getName] to [$better getName] ([format %.0f $better_time] ps)"
 }
 
 foreach root {clk hclk} {
@@ -288,14 +308,19 @@ estimate_parasitics -placement
 # corner, which that skew gives them without a delay buffer on each of
 # some 2,400 pins; their read data leaves earlier in turn.
 lassign [clock_sinks $block clk] ungated gates
-set sram_target [expr {[mean_arrival $ungated CLK] - $::env(SRAM_CLOCK_ADVANCE)}]
+set sram_target  [expr {[mean_arrival $ungated CLK] - $::env(SRAM_CLOCK_ADVANCE)}]
+set sram_buffers {}
 set nets        [tree_nets $block clk]
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   lassign [[$pin getInst] getLocation] x y
   lassign [pick_net $nets [expr {$sram_target - 20.0}] $x $y] net arrival
-  hang_pin $block $pin $net [string map {/ _} [[$pin getInst] getName]]
+  lappend sram_buffers [list $pin [hang_pin $block $pin $net [string map {/ _} [[$pin getInst] getName]]]]
   utl::info FLW 944 "post_cts: [[$pin getInst] getName]/clk on [$net getName] at [format %.0f $arrival] ps, target [format %.0f $sram_target] ps"
+}
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  refine_pin $nets {*}$entry $sram_target
 }
 estimate_parasitics -placement
 
@@ -325,6 +350,7 @@ if {$register_mean eq ""} {
 set buffer_delay 20.0
 set target       [expr {$register_mean - $::env(TILE_CLOCK_LATENCY) - $buffer_delay}]
 set nets         [tree_nets $block clk]
+set tile_buffers {}
 
 foreach entry $::tile_clock_pins {
   lassign $entry pin root
@@ -334,9 +360,14 @@ foreach entry $::tile_clock_pins {
   set pin_y   [$pin_box yMin]
   lassign [pick_net $nets $target $pin_x $pin_y] best best_time
 
-  hang_pin $block $pin $best [$tile getName]
+  lappend tile_buffers [list $pin [hang_pin $block $pin $best [$tile getName]]]
   utl::info FLW 946 "post_cts: [$tile getName]/clk on [$best getName] ([format %.1f $best_time] ps, target [format %.1f $target] ps)"
 }
+estimate_parasitics -placement
+foreach entry $tile_buffers {
+  refine_pin $nets {*}$entry [expr {$target + $buffer_delay}]
+}
+estimate_parasitics -placement
 utl::info FLW 947 "post_cts: compute registers' mean clock arrival [format %.1f $register_mean] ps, tile latency $::env(TILE_CLOCK_LATENCY) ps"
 
 source $::env(COMMON_DIR)/post_cts.tcl
