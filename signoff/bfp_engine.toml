@@ -5,9 +5,10 @@
 include = "signoff/bfp_engine.limits.toml"
 design  = "designs/bfp_engine.json"
 
-# Tile views, from the placed tile unless given with -D
+# Tile views, from the routed tile unless given with -D
 [vars]
 tile_views = "build/tile/base/abstract"
+tile_gds   = "build/orfs/results/asap7/bfp_tile/base/6_final.gds"
 
 # Implementation views
 [files]
@@ -69,6 +70,7 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "bfp_tile"
+gds  = "$tile_gds"
 lef  = "$tile_views/bfp_tile.lef"
 lib  = { slow = "$tile_views/bfp_tile_ss.lib", typical = "$tile_views/bfp_tile_tt.lib", fast = "$tile_views/bfp_tile_ff.lib" }
 

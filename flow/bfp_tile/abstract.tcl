@@ -66,8 +66,10 @@ write_timing_model -library_name bfp_tile_$view -cell_name bfp_tile $::env(ABSTR
 # The bloated obstructions reach past the outline, over the engine's
 # pin-access gap, so each rectangle is clipped to the tile. The one on the
 # pin layer also covered the pins, which left the engine's router no way in:
-# it now stops at the pins' inner end, and in the pin column it fills only
-# the gaps between pins, one spacing clear of each.
+# it now stops at the pins' inner end. The pin column stays open: with
+# obstructions in the gaps between pins, one spacing clear of each, the
+# router still found no access point on any pin (DRT-0073). Shapes of the
+# tile's own in the column are judged in the engine's GDS by DRC and LVS.
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/bfp_tile.lef
 
@@ -97,17 +99,6 @@ if {$view eq "ss"} {
   set spans [lsort -real -index 0 $spans]
 
   set pin_layer_rects [list [list 0.0 0.0 $column_x $height_um]]
-  set gap_start 0.0
-  foreach span $spans {
-    lassign $span low high
-    if {$low > $gap_start} {
-      lappend pin_layer_rects [list $column_x $gap_start $width_um $low]
-    }
-    set gap_start [expr {max($gap_start, $high)}]
-  }
-  if {$gap_start < $height_um} {
-    lappend pin_layer_rects [list $column_x $gap_start $width_um $height_um]
-  }
 
   set lef_path   $::env(ABSTRACT_DIR)/bfp_tile.lef
   set stream     [open $lef_path r]
