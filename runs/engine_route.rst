@@ -1,0 +1,77 @@
+.. ============================================================================
+.. engine_route.rst : record of the engine's clock structure and routing
+.. ============================================================================
+
+==================================
+Engine clock structure and routing
+==================================
+
+1 Routing over the tiles
+========================
+
+A trial global route of the placed engine (FastRoute, two congestion
+iterations) had overflowed by 29,723, on M4 and M6 over the near tiles. The
+tile's abstract covered M1 to M5 whole, pins included. With the pin layer's
+obstruction stopped at the pins' inner end, the same trial gave 25,513, and
+with thirty congestion iterations (the flow's setting) none: 993,421 um of
+wire, M6 at 29% and M7 at 7% of their resources. Far-tile nets cross the
+near tiles on M6, as the plan has it.
+
+Detailed routing then stopped in pin access (DRT-0073, no access point on
+any tile pin) while the pin column still held obstructions in the gaps
+between pins, one spacing clear of each. The column is now open on M4
+(``flow/bfp_tile/abstract.tcl``), and pin access passes. The routed engine
+of this record was routed from its clock-tree database written out as DEF
+and read back with the rewritten tile LEF, so that no stage before routing
+ran again.
+
+2 M7 straps
+===========
+
+pdngen takes an M7 strap's offset as its centre line, and drops a strap
+that stands at minimum spacing from a routing blockage. The first grid had
+86 VDD straps off the track grid and one VSS strap on the whole die. The
+straps now sit on both free tracks of one reserved-track period in 22 (VSS
+at x = 0.080 um, VDD at 0.144 um, then every 4.224 um), and the
+reserved-track blockages are made after the grid. The reserved-track check
+passes on the placed engine: 16,426 M7 shapes, the closest 0.048 um from a
+reserved centre line.
+
+3 Clock structure
+=================
+
+The tree builder, left to itself, put the tiles and SRAMs on a macro tree
+and balanced each clock gate's registers apart from the ungated ones. Its
+allowance for insertion delay spread the registers of ``clk`` from 346 to
+881 ps at SS; without it (``-no_insertion_delay``) the gated registers came
+about 200 ps after the ungated ones. Either way hold repair ran out of
+buffers (RSZ-0060, over 5,000).
+
+``flow/bfp_engine/pre_cts.tcl`` and ``post_cts.tcl`` now build the clock
+around the builder's tree, per clock:
+
+* the tree is built without the allowance and without the SRAMs' and the
+  tiles' clock pins;
+* a chain of buffers delays the trunk below the root buffer by what the
+  deepest clock gate's subtree needs (five buffers, 125 ps, on ``clk``;
+  four, 92 ps, on ``hclk``);
+* each clock gate is hung on the tree net whose arrival and the gate's own
+  subtree depth meet the ungated registers' mean (``clk`` gates were 96 to
+  299 ps deep, ``hclk`` gates 100 to 122 ps);
+* each SRAM clock pin gets a buffer of its own on the net that clocks it 60
+  ps before the registers, for the SRAMs' 50 ps of input hold;
+* each tile clock pin gets a buffer of its own on the net that clocks it
+  the tile's own insertion delay (249.5 ps at SS, from the routed tile's
+  view) before the registers;
+* where a macro's pin misses its target by more than 15 ps once hung, its
+  buffer moves once to the tree net earlier or later by the miss.
+
+The database of this record, after repair at the tree stage, had 1,972
+hold endpoints to repair and took 5,627 hold buffers; hold then met with
+10 ps of margin. Setup was left 252 ps short at ``scan_out[0]`` in the
+flow's own view, where scan paths are timed at the functional period.
+
+4 Routed engine
+===============
+
+See section 5 of ``signoff.rst``.

@@ -1,0 +1,88 @@
+.. ============================================================================
+.. signoff.rst : record of the sign-off runs of both levels
+.. ============================================================================
+
+===================
+Sign-off runs
+===================
+
+1 How the runs are made
+=======================
+
+``make signoff`` builds both levels to GDS, writes the tile's views from its
+routed database, and runs ``signoff run`` on ``signoff/bfp_tile.toml`` and
+then on ``signoff/bfp_engine.toml``, followed by the hand-off views and the
+project's own checks (section 6). The runs recorded here were started by
+hand on the databases that the flow targets had built, with ``-j 4``.
+``runs/signoff.csv`` holds the figures that the ``record`` check compares
+against; it was written by the tile's run with ``--record``.
+
+2 Tile, first routed run (tile-route-1)
+=======================================
+
+SIGNOFF FAIL: 24 checks passed; ``slack``, ``electrical`` and ``record``
+failed.
+
+* slack: setup at SS in functional mode -15.1 ps over 9 of 5,002
+  endpoints, from a dot lane's step-phase copy to its partial products.
+* electrical: 25 pins over the fast corner's 0.32 ns slew limit (worst
+  0.3277 ns), on one round-unit net.
+* record: ``runs/signoff.csv`` had no row yet.
+
+Both misses were repaired in the flow (``tile_route.rst``) and the tile was
+built again.
+
+3 Tile, second routed run (tile-route-2)
+========================================
+
+**SIGNOFF PASS bfp_tile**: 26 checks passed; frozen, macros, antenna,
+rebuilt, levels, goals, faults and record had nothing to judge (the record
+was written by this run).
+
+======================================= ===================================
+Figure                                  Value
+======================================= ===================================
+Setup slack, functional, SS / TT / FF   +5.7 / +184.4 / +232.8 ps
+Hold slack, functional, SS / TT / FF    +31.0 / +16.9 / +8.7 ps
+Setup slack, shift, SS                  +3,719.7 ps
+Clock latency / skew / clock-pin slew   325.4 ps / 33.0 ps / 31.0 ps
+Utilization (sign-off's definition)     58.30%
+Placed cells / cell area                30,201 / 3,809.9 um2
+Power on the workload                   9.11 mW (clock 2.09 mW)
+Static IR drop                          0.28% (limit 1.0%)
+Detailed-route violations / DRC         0 / 0 (15,232 stock markers)
+Lines / branches covered                100% / 100%
+Mutants caught, all / control           96.7% / 80%
+======================================= ===================================
+
+``reports/tile_setup_func_SS.txt`` and ``reports/tile_hold_func_FF.txt``
+hold the worst setup and hold paths. The worst setup path starts at the
+same step-phase copy as in the first run and now meets with 5.7 ps.
+
+4 Tile, own checks
+==================
+
+* Utilization, ``scripts/check_utilization.py`` on ``6_final.odb``: 58.30%
+  against the plan's 58% at most, a miss listed in ``signoff/pending``.
+* SLVT share, ``scripts/check_slvt.py``: below 1% of logic cells.
+
+5 Engine
+========
+
+The engine's routed run is recorded in ``engine_route.rst``.
+
+6 Own checks
+============
+
+============================= ======================================== ==========================
+Check                         Script                                   Planted failure
+============================= ======================================== ==========================
+Utilization and channels      scripts/check_utilization.py             crowded tile, wide channel
+SLVT share                    scripts/check_slvt.py                    SLVT-heavy tile
+Reserved M7 tracks            scripts/check_reserved_tracks.py         strap, wire and via on a
+                                                                       reserved line; stock LEF
+Flat timing                   scripts/flat_timing.py, flat_timing.tcl  engine SPEF given to a tile
+============================= ======================================== ==========================
+
+Each is run by ``make own-checks``, and ``make check-layout-bad`` and
+``make check-flat-timing-bad`` require each to fail on its planted fault.
