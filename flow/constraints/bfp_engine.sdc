@@ -115,9 +115,11 @@ set_input_delay  {*}$fabric  -min 0                     [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric  -max $fabric_chain_budget  [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric  -min 0                     [get_ports {scan_out[7]}]
 
-# In the flow's view scan_en has no input delay: its one bound is the
-# exception below, counted from the port.
-if {$mode ne "flow"} {
+# In the flow's view scan_en arrives at the compute clock's edge, and its
+# one bound is the exception below, counted from the port.
+if {$mode eq "flow"} {
+  set_input_delay {*}$compute 0 [get_ports scan_en]
+} else {
   set_input_delay {*}$compute -max [expr {0.25 * $compute_period}] [get_ports scan_en]
   set_input_delay {*}$compute -min 0 [get_ports scan_en]
   set_input_delay {*}$fabric  -max [expr {0.25 * $fabric_period}] -add_delay [get_ports scan_en]
