@@ -195,8 +195,7 @@ $(TILE_VIEWS_STAMP): $(TILE_RESULTS)/6_final.gds $(CURDIR)/flow/bfp_tile/abstrac
 # Hand-off views, then the own checks, each with a planted failure that it
 # must reject. The reserved-track check reads the engine's hand-off LEF.
 LAYOUT_CHECK_ENGINE_LEF = $(ENGINE_OUT)/abstract/bfp_engine.lef
-include flow/handoff.mk flow/checks_layout.mk flow/checks_flat.mk
--include flow/checks_sim.mk
+include flow/handoff.mk flow/checks_layout.mk flow/checks_flat.mk flow/checks_sim.mk
 
 OWN_CHECKS     := check-utilization check-slvt check-reserved-tracks check-flat-timing \
                   check-scan check-latency check-four-state

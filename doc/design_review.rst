@@ -88,8 +88,9 @@ on the RTL, all twelve runs.
      - hresetn is the synchronous reset of the fabric domain directly, with
        the AHB input budget, and only its copy into the compute domain is
        synchronized.
-     - fabric_reset, both_resets; four-state reset simulation (not yet written)
-     - bench passed, four-state open
+     - fabric_reset, both_resets; four-state reset simulation
+       (tests/netlist, make check-four-state)
+     - bench passed; four-state passed on the RTL and a placed netlist
    * - 9
      - After a compute reset alone, a push in the two to three cycles before
        the fabric side saw it got OKAY and was lost, and a cleared Gray count

@@ -112,5 +112,19 @@ store stream may be held off for any number of cycles.
 The engine has eight scan chains on scan_in[7:0] and scan_out[7:0]. Chains 0
 to 6 are clocked by clk and chain 7 by hclk, and no chain mixes clocks. Shift
 runs at 100 MHz on both clocks. scan_en is the shift enable and also the test
-enable of the clock gates, and it must be held low in functional mode. Until
-scan is stitched, scan_out is tied low.
+enable of the clock gates, and it must be held low in functional mode.
+
+Chains 0 to 3 run through the eight tiles in order, u_tile_0 to u_tile_7,
+each tile holding four chains of 622 to 624 flops. Chains 4 to 6 hold the
+spine's compute-clock flops and chain 7 its fabric-clock flops, stitched by
+clock gate and then by place. ASAP7's scan flops have only an inverted
+output, so each chain inverts at every flop: a bit shifted in comes out
+inverted when the chain's length is odd.
+
+9 Design status
+===============
+
+The RTL is frozen at commit 9a32099 of this repository, the last commit
+that changed rtl/. Later changes are to constraints, flow scripts, the
+testbench and records. A change to the RTL after the freeze is made only for
+a failing test or a sign-off miss, and is recorded with its reason.

@@ -60,9 +60,10 @@ scan_in[7:0]     in    both    scan chain inputs
 scan_out[7:0]    out   both    scan chain outputs
 ================ ===== ======= ==============================================
 
-Scan chains 0 to 3 run through the compute-clock flip-flops of all eight
-tiles and then of the spine. Chains 4 to 6 hold the rest of the spine's
-compute-clock flip-flops, and chain 7 holds the fabric-clock flip-flops. In
+Scan chains 0 to 3 run through the flip-flops of all eight tiles, from
+u_tile_0 to u_tile_7, and hold no spine flip-flop. Chains 4 to 6 hold the
+spine's compute-clock flip-flops, and chain 7 holds the fabric-clock
+flip-flops. In
 functional mode ``scan_en`` must be held low.
 
 3 Data formats

@@ -2,8 +2,6 @@
 # checks_sim.mk : scan shift, operand latency and four-state simulations
 # ============================================================================
 
-SIMCHECK_FRAGMENT      := $(lastword $(MAKEFILE_LIST))
-
 SIMCHECK_BUILD         ?= $(CURDIR)/build
 SIMCHECK_FLOW_HOME     ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 SIMCHECK_TILE          ?= $(SIMCHECK_BUILD)/orfs/results/asap7/bfp_tile/base/6_final.v
@@ -79,15 +77,15 @@ check-scan: $(SIMCHECK_CELLS) $(SIMCHECK_CONVERTED)
 	exit $$status
 
 check-latency: $(SIMCHECK_CELLS) $(SIMCHECK_CONVERTED)
-	$(call SIMCHECK_RUN,latency,$(SIMCHECK_ENGINE_RUN) latency --netlist $(SIMCHECK_ENGINE_NETLIST) \
+	$(call SIMCHECK_RUN,latency,$(SIMCHECK_ENGINE_RUN) --check latency --netlist $(SIMCHECK_ENGINE_NETLIST) \
 	  --tile-netlist $(SIMCHECK_TILE_NETLIST) --latency-limit $(SIMCHECK_LATENCY_LIMIT) --work $(SIMCHECK_OUT)/latency)
 
 # The RTL as a reference, then the netlist, which decides
 check-four-state: $(SIMCHECK_CELLS) $(SIMCHECK_CONVERTED)
 	status=0; \
-	($(call SIMCHECK_RUN,four_state_rtl,$(SIMCHECK_ENGINE_RUN) four-state --rtl $(SIMCHECK_DESIGN) \
+	($(call SIMCHECK_RUN,four_state_rtl,$(SIMCHECK_ENGINE_RUN) --check four-state --rtl $(SIMCHECK_DESIGN) \
 	  --work $(SIMCHECK_OUT)/four_state_rtl)) || status=1; \
-	($(call SIMCHECK_RUN,four_state,$(SIMCHECK_ENGINE_RUN) four-state --netlist $(SIMCHECK_ENGINE_NETLIST) \
+	($(call SIMCHECK_RUN,four_state,$(SIMCHECK_ENGINE_RUN) --check four-state --netlist $(SIMCHECK_ENGINE_NETLIST) \
 	  --tile-netlist $(SIMCHECK_TILE_NETLIST) --work $(SIMCHECK_OUT)/four_state)) || status=1; \
 	exit $$status
 
@@ -115,22 +113,22 @@ SIMCHECK_STAGE_PINS = op_bus op_row op_a_load op_b_load op_shift op_first op_las
 
 check-sim-bad: $(SIMCHECK_CELLS) $(SIMCHECK_CONVERTED)
 	mkdir -p $(SIMCHECK_PLANTED)
-	status=0; \
+	@status=0; \
 	for fault in si-reconnect si-cut se-tie; do \
-	  $(SIMCHECK_PLANT) $$fault --netlist $(SIMCHECK_TILE_NETLIST) --top bfp_tile \
+	  $(SIMCHECK_PLANT) --fault $$fault --netlist $(SIMCHECK_TILE_NETLIST) --top bfp_tile \
 	    --out $(SIMCHECK_PLANTED)/tile_$$fault.v || status=1; \
 	done; \
-	$(SIMCHECK_PLANT) si-reconnect --netlist $(SIMCHECK_ENGINE_NETLIST) --top bfp_engine \
+	$(SIMCHECK_PLANT) --fault si-reconnect --netlist $(SIMCHECK_ENGINE_NETLIST) --top bfp_engine \
 	  --block $(SIMCHECK_TILE_NETLIST) --out $(SIMCHECK_PLANTED)/engine_si-reconnect.v || status=1; \
 	for stages in 1 2; do \
-	  $(SIMCHECK_PLANT) extra-stage --stages $$stages --instance u_tile_5 --pins $(SIMCHECK_STAGE_PINS) \
+	  $(SIMCHECK_PLANT) --fault extra-stage --stages $$stages --instance u_tile_5 --pins $(SIMCHECK_STAGE_PINS) \
 	    --netlist $(SIMCHECK_ENGINE_NETLIST) --top bfp_engine --block $(SIMCHECK_TILE_NETLIST) \
 	    --out $(SIMCHECK_PLANTED)/engine_stage$$stages.v || status=1; \
 	done; \
-	$(SIMCHECK_PLANT) hold-in-reset --flop 'u_ahb_slave/irq\$$' --reset hresetn \
+	$(SIMCHECK_PLANT) --fault hold-in-reset --flop 'u_ahb_slave/irq\$$' --reset hresetn \
 	  --netlist $(SIMCHECK_ENGINE_NETLIST) --top bfp_engine --block $(SIMCHECK_TILE_NETLIST) \
 	  --out $(SIMCHECK_PLANTED)/engine_irq_reset.v || status=1; \
-	$(SIMCHECK_PLANT) undriven-output --port st_valid \
+	$(SIMCHECK_PLANT) --fault undriven-output --port st_valid \
 	  --netlist $(SIMCHECK_ENGINE_NETLIST) --top bfp_engine --block $(SIMCHECK_TILE_NETLIST) \
 	  --out $(SIMCHECK_PLANTED)/engine_st_valid.v || status=1; \
 	$(call SIMCHECK_EXPECT_FAIL,scan_si_reconnect,$(SIMCHECK_SCAN) --top bfp_tile \
@@ -142,19 +140,20 @@ check-sim-bad: $(SIMCHECK_CELLS) $(SIMCHECK_CONVERTED)
 	$(call SIMCHECK_EXPECT_FAIL,scan_engine_si_reconnect,$(SIMCHECK_SCAN) --top bfp_engine --trace-only \
 	  --netlist $(SIMCHECK_PLANTED)/engine_si-reconnect.v --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/scan_engine_si_reconnect,scan flops on no chain); \
-	$(call SIMCHECK_EXPECT_FAIL,latency_limit_3,$(SIMCHECK_ENGINE_RUN) latency --latency-limit 3 \
+	$(call SIMCHECK_EXPECT_FAIL,latency_limit_3,$(SIMCHECK_ENGINE_RUN) --check latency --latency-limit 3 \
 	  --netlist $(SIMCHECK_ENGINE_NETLIST) --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/latency_limit_3,LATENCY FAIL: [0-9]+ cycles exceeds the limit of 3); \
-	$(call SIMCHECK_EXPECT_FAIL,latency_stage1,$(SIMCHECK_ENGINE_RUN) latency --latency-limit 4 \
+	$(call SIMCHECK_EXPECT_FAIL,latency_stage1,$(SIMCHECK_ENGINE_RUN) --check latency --latency-limit 4 \
 	  --netlist $(SIMCHECK_PLANTED)/engine_stage1.v --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/latency_stage1,LATENCY FAIL: [0-9]+ cycles exceeds the limit of 4); \
-	$(call SIMCHECK_EXPECT_FAIL,latency_stage2,$(SIMCHECK_ENGINE_RUN) latency --latency-limit $(SIMCHECK_LATENCY_LIMIT) \
+	$(call SIMCHECK_EXPECT_FAIL,latency_stage2,$(SIMCHECK_ENGINE_RUN) --check latency --latency-limit $(SIMCHECK_LATENCY_LIMIT) \
 	  --netlist $(SIMCHECK_PLANTED)/engine_stage2.v --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/latency_stage2,LATENCY FAIL: [0-9]+ cycles exceeds the limit of $(SIMCHECK_LATENCY_LIMIT)); \
-	$(call SIMCHECK_EXPECT_FAIL,four_state_irq_reset,$(SIMCHECK_ENGINE_RUN) four-state \
+	$(call SIMCHECK_EXPECT_FAIL,four_state_irq_reset,$(SIMCHECK_ENGINE_RUN) --check four-state \
 	  --netlist $(SIMCHECK_PLANTED)/engine_irq_reset.v --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/four_state_irq_reset,unknown: irq); \
-	$(call SIMCHECK_EXPECT_FAIL,four_state_st_valid,$(SIMCHECK_ENGINE_RUN) four-state \
+	$(call SIMCHECK_EXPECT_FAIL,four_state_st_valid,$(SIMCHECK_ENGINE_RUN) --check four-state \
 	  --netlist $(SIMCHECK_PLANTED)/engine_st_valid.v --tile-netlist $(SIMCHECK_TILE_NETLIST) \
 	  --work $(SIMCHECK_PLANTED)/four_state_st_valid,unknown: st_valid); \
+	if [ $$status -eq 0 ]; then echo "check-sim-bad: all nine planted faults rejected"; fi; \
 	exit $$status

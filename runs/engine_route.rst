@@ -71,7 +71,18 @@ hold endpoints to repair and took 5,627 hold buffers; hold then met with
 10 ps of margin. Setup was left 252 ps short at ``scan_out[0]`` in the
 flow's own view, where scan paths are timed at the functional period.
 
-4 Routed engine
-===============
+4 Global routing of the clock-tree database
+===========================================
 
-See section 5 of ``signoff.rst``.
+The clock-tree database of section 3 went into the flow's global route (M2
+to M7, 30 congestion iterations) at 15:09. After five iterations 10,562
+units of overflow remained, all horizontal, over the near tiles at their
+outer ends (x 60 to 115 um and 240 to 300 um, y below 60 um and above 240
+um). The nets there are the far tiles' result rows and norm_peak, the
+buffers that repair put on the tiles' ports (hold buffers among them),
+and the chains between tiles. The tile's pin order puts result_row,
+cfg_, rst_n and scan_ at the outer end of its edge, so all of them cross
+the near tile in one band. The trial route of section 1, before the tree
+and its 5,627 hold buffers, had cleared the same band in thirty iterations.
+
+The engine's detailed routing, GDS and sign-off run come after this route.

@@ -9,24 +9,30 @@ Sinoite-BFP runs
 1 Run table
 ===========
 
-The implementation runs so far are listed in the following table. Timing is
-read at the SS corner from the placed database with the SDC sourced again,
-with ideal clocks, scan flops, clock gates, 5% derates and the specification's
-uncertainty. No run has reached global routing, so overflow and DRC counts do
-not exist yet. The placer's density overflow at its stopping point is given
-instead, marked (gpl).
+The implementation runs so far are listed in the following table. Placed
+timing is read at SS from the placed database with ideal clocks; routed
+timing is sign-off's, on extracted parasitics, setup at SS and hold at FF.
+Overflow is the global router's, or the placer's density overflow where
+marked (gpl).
 
-============= ============ ========= ========= ========= ============ ===== ============
-Run           Stage        clk WNS   clk TNS   hold WNS  Overflow     DRC   Cell area
-============= ============ ========= ========= ========= ============ ===== ============
-tile-dots     synthesis    n/a       n/a       n/a       n/a          n/a   3,424 um2
-tile-place    detailed     -6.5 ps   -17.3 ps  +48.8 ps  0.194 (gpl)  n/a   3,636 um2
-engine-place  detailed     +45.1 ps  0 ps      -5.3 ps   0.192 (gpl)  n/a   68,297 um2
-============= ============ ========= ========= ========= ============ ===== ============
+=============== ============ ========= ========= ============ ========= ============
+Run             Stage        Setup WNS Hold WNS  Overflow     DRC       Cell area
+=============== ============ ========= ========= ============ ========= ============
+tile-dots       synthesis    n/a       n/a       n/a          n/a       3,424 um2
+tile-place      detailed     -6.5 ps   +48.8 ps  0.194 (gpl)  n/a       3,636 um2
+engine-place    detailed     +45.1 ps  -5.3 ps   0.192 (gpl)  n/a       68,297 um2
+tile-route-1    GDS          -15.1 ps  +7.7 ps   0            0         3,919 um2
+tile-route-2    GDS          +5.7 ps   +8.7 ps   0            0         3,810 um2
+engine-cts      clock tree   -252 ps   +10.0 ps  n/a          n/a       n/a
+=============== ============ ========= ========= ============ ========= ============
 
-The engine's cell area counts the eight tile abstracts and the 18 SRAM macros
-as cells. The engine's hold figure is with ideal clocks before the tree, and
-hold is repaired after clock tree synthesis. hclk meets at both levels.
+tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
+which took the placed tile to +6.8 ps. The engine's cell area counts the
+eight tile abstracts and the 18 SRAM macros as cells. engine-cts is the
+flow's own estimate after repair at the tree stage, in the flow's view,
+where scan_out paths are timed at the functional period (the worst, -252
+ps, is at scan_out[0]). DRC is sign-off's deck, with the stock blocks'
+markers left out.
 
 2 Records
 =========
@@ -36,8 +42,12 @@ The runs that decided something have their own records:
 * ``sizing.rst``: first synthesis at DOTS = 4 and DOTS = 2, and the choice of DOTS.
 * ``tile_place.rst``: the tile's outline, pins and placed timing.
 * ``engine_place.rst``: the engine's floorplan and placed timing.
-* ``verification.rst``: the testbench, the throughput figure, mutants and the
-  two simulation faults met on the way.
+* ``verification.rst``: the testbench, the throughput figure, coverage,
+  mutants and the two simulation faults met on the way.
+* ``tile_route.rst``: the tile's two routing runs.
+* ``engine_route.rst``: routing over the tiles, the M7 straps, the engine's
+  clock structure and its routing.
+* ``signoff.rst``: the sign-off runs of both levels and the own checks.
 
 3 Continuous integration
 ========================

@@ -82,7 +82,21 @@ SLVT share                    scripts/check_slvt.py                    SLVT-heav
 Reserved M7 tracks            scripts/check_reserved_tracks.py         strap, wire and via on a
                                                                        reserved line; stock LEF
 Flat timing                   scripts/flat_timing.py, flat_timing.tcl  engine SPEF given to a tile
+Scan shift, every chain       tests/netlist/scan_chains.py             SI moved, SI cut, SE tied
+Operand latency               tests/netlist/engine_run.py              extra register stage
+Four-state reset              tests/netlist/engine_run.py (Icarus)     irq reset lost, st_valid
+                                                                       undriven
 ============================= ======================================== ==========================
 
-Each is run by ``make own-checks``, and ``make check-layout-bad`` and
-``make check-flat-timing-bad`` require each to fail on its planted fault.
+The simulations have run on placed netlists whose chains were stitched in
+a scratch copy: the tile's four chains of 621 to 623 flops, and the
+engine's eight chains (4,968 to 4,984 flops through the tiles, 1,018 on
+each spine compute chain, 872 on the fabric chain) shifted a pattern longer
+than each chain with no wrong bit; the operand latency measured 4 cycles
+over 64 arrivals in all eight tiles; and no control output was unknown after
+reset in the RTL or the netlist. ``make check-sim-bad`` rejected all nine
+planted faults.
+
+Each is run by ``make own-checks``, and ``make check-layout-bad``, ``make
+check-flat-timing-bad`` and ``make check-sim-bad`` require each to fail on
+its planted fault.

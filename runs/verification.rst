@@ -91,8 +91,42 @@ Mutant   Change                                           Status
 109      rounding start stuck at 1                        open
 ======== ================================================ =========================
 
-4 Not run
-=========
+The tile's whole sign-off run of tile-route-2 drew the mutants again after
+the per-lane step-phase copy changed the tile's RTL: 29 of 30 and 16 of 20
+caught, with five survivors.
 
-Coverage, gate-level simulation, equivalence and the crossings check are
-not run yet. They need the routed netlists of the next stage.
+======== ================================================ =========================
+Mutant   Change                                           Status
+======== ================================================ =========================
+17       pending shift bit 4 stuck at 1                   slot not reached
+96       pending flag stuck at 0                          slot not reached
+100      peak read valid stuck at 1                       reasoned unobservable
+104      pending shift load enable stuck at 0             slot not reached
+108      reset term of the next step phase stuck at 0     reasoned unobservable
+======== ================================================ =========================
+
+Mutant 100 keeps the peak bits of the previous row, but each peak starts at
+phase 0, which clears them. Mutant 108 leaves the step phase unreset, but
+t1_valid is set only by op_b_load, which clears the phase in the same cycle.
+Both are reasoning, not proof.
+
+4 Coverage
+==========
+
+``signoff run --only coverage`` on both configurations: engine lines 100%
+(664 of 664) and branches 100% (263 of 263); tile 100% (205 of 205) and
+100% (79 of 79). One exclusion stands in both configurations: the round
+unit's slot for a second output shift during a rounding, which the result
+path never fills (it issues the next shift only after the previous
+result_valid). The both_resets run sweeps the fabric reset's fall from 1 to
+6 hclk after rst_n rises, which reaches the joint-clear handshake's arm
+where neither reset is seen any more. On a copy of the RTL that abandons the
+handshake in that arm, the run fails; unchanged, it passes.
+
+5 Gate-level runs
+=================
+
+The tile's sign-off run passed gatesim (24 of 24: every bench run on the
+synthesized and the final netlist, from three random starts and from all
+ones), equiv and rtl (with scan_en at 0, scan_out not compared), and
+crossings. The engine's are not run yet.

@@ -13,9 +13,10 @@ interrupt on the 400 MHz fabric clock.
 
 ![Placed engine: tiles and SRAMs dark grey, spine cells coloured by unit](doc/engine_placed_small.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. Clock trees, routing, GDS and the full sign-off runs are the next
-stage.
+The design is **not signed off**. The tile is routed to GDS and its
+`signoff run` gives SIGNOFF PASS. The engine is taken through its clock
+tree and into routing; its routed database, GDS and sign-off run are the
+next stage.
 
 ## Targets and results
 
@@ -23,37 +24,46 @@ Each figure names the run that gave it; runs/ holds the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile clk WNS -6.5 ps, engine +45.1 ps, placed, ideal clocks | tile-place, engine-place |
-| Fabric clock | 2.5 ns | met at both levels, placed | tile-place, engine-place |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +5.7 ps at SS, hold +8.7 ps at FF, routed, extracted; engine not routed yet | tile-route-2 sign-off |
+| Fabric clock | 2.5 ns | engine not routed yet | - |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
 | Pass results against the model | bit for bit | 12 of 12 bench runs pass | signoff --only bench |
-| Tile cells (DOTS nearest 27,000) | 27,000 | 28,537 at DOTS = 4, 19,570 at DOTS = 2 | tile-dots |
-| Tile utilization | 58% routed | 55.0% placed | tile-place |
-| Channels between tiles | 12 um at most | 12.000 um | engine-place, floorplan check |
-| Reserved M7 tracks | no engine shape | 1,890 blockages, 0 shapes too close (placed) | engine-place, floorplan check |
-| SLVT share | 28% at most | 0% at both levels, placed | tile-place, engine-place |
-| Operand latency | 5 cycles at most | 4 cycles by design; netlist simulation not run | - |
-| Static IR drop | 3% per rail | not run | - |
-| Mutants | 85% and 70% | engine 28 of 30 and 19 of 20, tile bars met | signoff --only bench,mutants |
+| Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized, 26,599 logic cells | tile-route-2 sign-off |
+| Tile utilization | 58% routed | 58.30%, a listed miss | tile-route-2, own check |
+| Channels between tiles | 12 um at most | 12.000 um | engine-place, own check |
+| Reserved M7 tracks | no engine shape | 0 shapes closer than 0.048 um, placed | engine-place, own check |
+| SLVT share | 28% at most | tile 0.75%, engine 0% (placed) | tile-route-2, own check |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% | tile-route-2 sign-off |
+| Operand latency | 5 cycles at most | 4 cycles in simulation of the placed engine netlist with its chains stitched in a scratch copy; the final netlist is not built yet | make check-latency |
+| Line and branch coverage | 90% | 100% and 100%, one exclusion | signoff --only coverage |
+| Mutants | 85% and 70% | engine 28 of 30 and 19 of 20; tile 29 of 30 and 16 of 20 | signoff --only mutants |
 
 ## Status
 
-Closed in this stage: the specification and interface (doc/), the reference
-model and its cases, the RTL of both levels, the testbench, constraints in
-functional and shift modes, both flows through detailed placement, the
-floorplan check, and CI.
+RTL freeze: the RTL is frozen at commit 9a32099, the last commit that
+changed rtl/. Later changes are to constraints, flow, bench and records.
 
-Open: clock trees, routing, GDS and LEF of the tile, timing views from the
-routed tile, chain stitching, coverage, gate-level simulation, equivalence,
-crossings, IR drop, DRC and LVS. Three engine mutants and seven tile mutants survive; runs/verification.rst gives each its status. The review
-table in doc/design_review.rst gives the status of each finding.
+Closed: the specification and interface (doc/), the reference model and
+its cases, the RTL of both levels, the testbench (lines and branches 100%),
+constraints in functional and shift modes, scan stitching at both levels,
+the tile to GDS with SIGNOFF PASS, the tile's views at SS, TT and FF, the
+engine's clock structure, and the own checks for utilization and channels,
+SLVT share, reserved M7 tracks and flat timing.
+
+Open, in signoff/pending or below:
+
+- The engine's routing, GDS and sign-off run (runs/engine_route.rst).
+- Tile utilization at 58.30% against 58%.
+- The netlist simulations of scan shift, operand latency and four-state
+  reset, and flat timing, have run only on placed netlists; the final
+  netlists of both levels come with the engine's routing.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts
 with the ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
-Verilator, KLayout and Python 3 with pytest.
+OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 ## Use
 
@@ -62,17 +72,21 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model's tests, `signoff run signoff/bfp_engine.toml --only
-lock,design,bench,mutants`, both levels through global placement with their
-stage checks and the floorplan check (and the check's rejection of a turned
-tile), and `signoff run --early` on each placed database. Other targets:
+lock,design,bench,coverage,mutants`, both levels through global placement
+with their stage checks and the floorplan check (and the check's rejection
+of a turned tile), and `signoff run --early` on each placed database. Other
+targets:
 
 | Target | Result |
 |---|---|
-| `make tile-place` | tile through detailed placement |
+| `make signoff` | both levels to GDS, `signoff run` on each, hand-off views, own checks |
+| `make tile-final` | tile to GDS |
+| `make tile-views` | tile LEF and Liberty at SS, TT and FF from the routed tile |
+| `make engine-final` | engine to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make own-checks` | the own checks and their planted failures |
 | `make tile-timing` | placed timing and worst paths of the tile |
-| `make tile-abstract` | tile LEF and Liberty at SS, TT and FF |
 | `make tile-count` | first-synthesis cell counts at DOTS 4 and 2 |
-| `make engine-place` | engine through detailed placement |
 | `make engine-timing` | placed timing and worst paths of the engine |
 | `make engine-check` | floorplan check of both levels |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
