@@ -79,10 +79,24 @@ to M7, 30 congestion iterations) at 15:09. After five iterations 10,562
 units of overflow remained, all horizontal, over the near tiles at their
 outer ends (x 60 to 115 um and 240 to 300 um, y below 60 um and above 240
 um). The nets there are the far tiles' result rows and norm_peak, the
-buffers that repair put on the tiles' ports (hold buffers among them),
-and the chains between tiles. The tile's pin order puts result_row,
-cfg_, rst_n and scan_ at the outer end of its edge, so all of them cross
-the near tile in one band. The trial route of section 1, before the tree
-and its 5,627 hold buffers, had cleared the same band in thirty iterations.
+buffers that repair put on the tiles' ports (hold buffers among them), and
+the chains between tiles. The tile's pin order puts result_row, cfg_,
+rst_n and scan_ at the outer end of its edge, so all of them cross the near
+tile in one band. The router cleared it by the end of its iterations, in
+about 22 minutes:
+
+====== ============ ========= ======== ========
+Layer  Resources    Demand    Usage    Overflow
+====== ============ ========= ======== ========
+M2     994,681      228,904   23.0%    0
+M3     1,136,523    500,034   44.0%    0
+M4     890,160      226,625   25.5%    0
+M5     873,400      350,723   40.2%    0
+M6     1,082,646    326,561   30.2%    0
+M7     1,109,433    78,398    7.1%     0
+====== ============ ========= ======== ========
+
+Total wire 1,049,347 um. Repair at global route then resized 205 instances
+and added 166 buffers for 497 slew misses.
 
 The engine's detailed routing, GDS and sign-off run come after this route.

@@ -52,7 +52,8 @@ The runs that decided something have their own records:
 3 Continuous integration
 ========================
 
-``bash .ci/run`` on a clean clone, with an empty HOME, passed in about 31
-minutes. Mutants took 317 s of that, and the two levels' flows to global
-placement with their checks most of the rest. The floorplan check's planted
-failure printed its two expected misses, and the run went on.
+``bash .ci/run`` on a clean clone of commit ae8cc3c, with an empty HOME,
+passed in about 33 minutes, while the engine's global route ran beside it.
+``make ci`` now includes coverage in its sign-off checks. The floorplan
+check's planted failure printed its two expected misses (a tile turned to
+R0, and its pins off the top's tracks), and the run went on.
