@@ -97,6 +97,22 @@ M7     1,109,433    78,398    7.1%     0
 ====== ============ ========= ======== ========
 
 Total wire 1,049,347 um. Repair at global route then resized 205 instances
-and added 166 buffers for 497 slew misses.
+and added 166 buffers for 497 slew misses. Setup repair on global-route
+parasitics left -299 ps at ``scan_out[0]`` and 437 endpoints short in the
+flow's view (scan_out paths at the functional period; section 5). Hold
+repair then started from -127 ps, at ``u_tile_0/scan_in[2]``: the chain
+hops into the tiles need the tile's own insertion delay of hold.
 
-The engine's detailed routing, GDS and sign-off run come after this route.
+5 Open
+======
+
+* Detailed routing, GDS and ``signoff run`` of the engine: the global route
+  stage was still repairing hold when this record was written.
+* The scan_out ports in functional mode: a tile's chain output reaches the
+  south edge across the die, and the functional budget of half a period
+  cannot hold it. The chains are used in shift mode only; the budget is the
+  project's own and is to be set from the SoC's scan timing.
+* Scan hops into the tiles: hold buffers on every tile scan_in, or a lockup
+  latch at each tile boundary, would end the hold repair there.
+* The tile's pin order crowds the far tiles' result rows into one band over
+  the near tiles; spreading result_row over the edge would ease it.

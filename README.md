@@ -15,8 +15,8 @@ interrupt on the 400 MHz fabric clock.
 
 The design is **not signed off**. The tile is routed to GDS and its
 `signoff run` gives SIGNOFF PASS. The engine is taken through its clock
-tree and into routing; its routed database, GDS and sign-off run are the
-next stage.
+tree and global route (no overflow); its detailed routing, GDS and sign-off
+run are the next stage.
 
 ## Targets and results
 
