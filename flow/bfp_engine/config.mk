@@ -86,6 +86,12 @@ export MAX_ROUTING_LAYER    = M7
 # keep their own drivers and double-width rule instead (post_cts.tcl).
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Detailed routing ends after six iterations. In engine-drt-1 the count
+# fell to 49 by the sixth and then held at 46 to 49 through four more
+# iterations of 8 minutes each; 36 of those are M5 rect-only marks on the
+# tiles' double-width clock wires, which the router does not clear.
+export DETAILED_ROUTE_END_ITERATION = 6
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -298,11 +298,18 @@ proc nearest_row_place {block master x y} {
 
 proc hang_tiles {block net} {
   set tech   [ord::get_db_tech]
-  set widths {}
+  # The tiles' clock wires keep twice the minimum spacing at the minimum
+  # width. Twice the width routed, but the flow's deck rejects it: a width
+  # may not be an even multiple of the minimum (M4.W.3 to M7.W.3), and the
+  # router's patches at the wide wires' bends broke M5's rect-only rule.
+  set widths   {}
+  set spacings {}
   foreach layer_name {M4 M5 M6 M7} {
-    lappend widths $layer_name [expr {2.0 * [ord::dbu_to_microns [[$tech findLayer $layer_name] getWidth]]}]
+    set width [ord::dbu_to_microns [[$tech findLayer $layer_name] getWidth]]
+    lappend widths   $layer_name $width
+    lappend spacings $layer_name [expr {2.0 * $width}]
   }
-  create_ndr -name tile_clock -width $widths -spacing $widths
+  create_ndr -name tile_clock -width $widths -spacing $spacings
   set master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set buffers {}
   foreach entry $::tile_clock_pins {
