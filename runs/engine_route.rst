@@ -245,6 +245,69 @@ first iteration (18 minutes), then 2,196, 1,547, 133, 61 and 49 after the
 next five, about 80 minutes in all. It was stopped there, in its seventh
 iteration, before it ended.
 
+8 Detailed routing (engine-drt-1, engine-drt-2)
+===============================================
+
+engine-drt-1 ran the flow's detailed route on engine-grt-3 with 12
+threads and no end to its iterations. The count of violations fell from
+13,556 after the first iteration to 2,196, 1,547, 133, 61 and 49, then
+held at 46 to 49 through four more iterations of about 8 minutes each, and
+the run was stopped after 135 minutes with no database written. Of the 46
+marks, 36 were M5 rect-only marks on the tiles' clock wires, where the
+router patches the bends of the double-width wires; 10 were M4 spacing at
+the SRAMs' pins (below); two were shorts on M2 and M3.
+
+The flow's KLayout deck holds a width that is an even multiple of the
+minimum (M4.W.3 to M7.W.3) and a bend on M5 (M5.AUX.3) as errors, and
+neither rule is one that stock blocks break, so a double-width rule cannot
+stand at sign-off. The tiles' clock wires now keep the minimum width with
+twice the minimum spacing (``post_cts.tcl``), and detailed routing ends
+after six iterations (``DETAILED_ROUTE_END_ITERATION``, config.mk). The
+rule was changed in place in the global-route database, whose guides do
+not depend on the width.
+
+engine-drt-2 (14 threads, 24 GB at peak, 1 h 43 min) left 13,157, 1,970,
+and after its later iterations 46, 14 and 10 violations. The 10 left are
+M4 spacing between a wire and the SRAM at one pin of each of ten SRAMs,
+for example ``group0_square[64]`` at (139.548, 90.024) um on
+``u_group0/u_bank_0/u_ram``: the pin sits at the macro's edge beside its
+clock pin and its top supply rails, under the macro's full M4 obstruction.
+
+The flow's final report of this database reads its extraction back with
+read_spef, which found no net whose flat name holds '/' (STA-1650 and
+STA-1648 past their limit of 1,000 each; 15,689 drivers unannotated, with
+either divider). Its timing figures are not used; sign-off extracts the
+layout itself.
+
+9 Timing repair on the routed database (engine-eco-1)
+====================================================
+
+``flow/bfp_engine/eco.tcl`` (``make engine-eco``) repairs the routed
+database: slew and capacitance, setup with scan_en held low, hold with
+scan_en free, then legalizes only new and resized cells, takes the wires
+off each net whose pins changed or moved and routes again. Its first run
+on engine-drt-2 read the extraction back and met the naming fault of
+section 8 (15,689 drivers unannotated), which showed as 1,705 hold misses
+and 3,279 hold buffers; it was stopped. The second run repairs on the
+global route's estimate, which the routed database keeps (6 threads):
+
+========================= ======================================
+Repair                    Result (global-route estimate)
+========================= ======================================
+slew and capacitance      293 slew misses; 7 resized, 27 buffers
+setup, scan_en low        -55.7 ps on 138 endpoints to -10.9 ps on
+                          19 (``u_load_unit/u_gate_high/u_icg/ENA``);
+                          164 resized, 11 buffers, 2 clones
+hold, scan_en free        -34.4 ps on 386 endpoints, met with 10 ps
+                          of margin after 48 buffers
+legalization              0 failures, 41.4 um at most
+========================= ======================================
+
+Its detailed route (the whole die in each iteration, about 30 minutes an
+iteration at 6 threads, with no end set) was stopped in its first
+iteration, so the repair is not in the GDS of section 10. The script now
+passes DETAILED_ROUTE_END_ITERATION to the router.
+
 8 Open
 ======
 

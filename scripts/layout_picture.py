@@ -40,7 +40,7 @@ def colour_of(instance):
     master = instance.getMaster()
     if master.isBlock():
         return MACRO_COLOUR
-    if "TAPCELL" in master.getName():
+    if "TAPCELL" in master.getName() or master.getName().startswith(("FILLER", "DECAP")):
         return TAP_COLOUR
     name = instance.getName().replace("\\", "")
     for prefix, colour in UNIT_COLOURS:

@@ -80,6 +80,45 @@ gds  = "$tile_gds"
 lef  = "$tile_views/bfp_tile.lef"
 lib  = { slow = "$tile_views/bfp_tile_ss.lib", typical = "$tile_views/bfp_tile_tt.lib", fast = "$tile_views/bfp_tile_ff.lib" }
 
+# Unread inputs
+# Registers are word-aligned, so the address's two low bits are not
+# decoded, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none
+# (IDLE, BUSY).
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "word-aligned registers leave haddr[1:0] undecoded; htrans[1] alone marks NONSEQ and SEQ transfers"
+
+# Clock-domain crossings (the plan's Clocks and Reset sections)
+# Every level signal between clk and hclk enters the first stage of a
+# bfp_sync: the command queue's and the status counts' Gray pointers, the
+# clear handshake's request and acknowledge, and the busy term.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_if.u_clear.clear_ack", "u_host_if.u_clear.clear_state[0]", "u_host_if.u_cmd_queue.read_binary[3]", "u_host_if.u_cmd_queue.read_gray", "u_host_if.u_cmd_queue.write_binary[3]", "u_host_if.u_cmd_queue.write_gray", "u_host_if.u_status_sync.busy_term", "u_host_if.u_status_sync.done_binary[3]", "u_host_if.u_status_sync.done_gray", "u_host_if.u_status_sync.irq_binary[3]", "u_host_if.u_status_sync.irq_gray", "u_host_if.u_status_sync.sat_binary[3]", "u_host_if.u_status_sync.sat_gray"]
+reason = "Gray queue pointers and status counts, the clear handshake and busy, each into a two-stage bfp_sync of the receiving clock"
+
+# Each domain observes the other's reset through a synchronizer of its own.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_if.u_clear.fabric_in_reset", "u_host_if.u_reset_sync.compute_reset"]
+reason = "reset observation: the fabric domain's reset state into the compute domain and the compute reset into the fabric domain, each into a two-stage bfp_sync"
+
+# rst_n is the compute domain's asynchronous reset input.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_host_if.u_reset_sync.u_sync_reset.sync_stage1"]
+reason = "asynchronous reset input into its two-stage synchronizer; the compute domain resets synchronously from its output"
+
+# Command queue storage words are written on hclk and read on clk two
+# compute cycles after the synchronized write pointer shows them.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_if.u_cmd_queue.g_entry[*].stored_word"]
+to     = ["u_host_if.u_cmd_queue.head_word"]
+reason = "queue words are held from their write until the read pointer passes them; the compute side loads head_word only for an entry that the synchronized Gray write pointer shows"
+
 # Scan is added in the layout
 [[inserted]]
 hold   = { scan_en = 0 }

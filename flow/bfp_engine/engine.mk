@@ -24,7 +24,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ENGINE_WO
 # targets and the dependencies, hook scripts included, are kept here.
 ENGINE_RTL   = $(CURDIR)/rtl/bfp_pkg.sv \
                $(filter-out %/bfp_tile.sv %/bfp_tile_%.sv,$(wildcard $(CURDIR)/rtl/*.sv))
-ENGINE_HOOKS = $(wildcard $(CURDIR)/flow/bfp_engine/*.tcl) $(ENGINE_CONFIG) \
+ENGINE_HOOKS = $(filter-out %/eco.tcl,$(wildcard $(CURDIR)/flow/bfp_engine/*.tcl)) $(ENGINE_CONFIG) \
                $(addprefix $(CURDIR)/flow/common/,scan_replace.tcl scan_stitch.tcl global_place.tcl supply_connect.tcl)
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-global-place
@@ -51,6 +51,15 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(CTS_HOOKS)
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+
+# Timing repair on the routed wires (eco.tcl), from 5_2_route.odb to
+# 5_2_eco.odb. It is not yet a stage of engine-final.
+.PHONY: engine-eco
+engine-eco: $(ENGINE_RESULTS)/5_2_eco.odb
+$(ENGINE_RESULTS)/5_2_eco.odb: $(ENGINE_RESULTS)/5_route.odb $(CURDIR)/flow/bfp_engine/eco.tcl
+	mkdir -p $(ENGINE_OUT)
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_eco.odb ECO_REPORT=$(ENGINE_OUT)/eco.rpt \
+	  $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
