@@ -308,15 +308,75 @@ iteration at 6 threads, with no end set) was stopped in its first
 iteration, so the repair is not in the GDS of section 10. The script now
 passes DETAILED_ROUTE_END_ITERATION to the router.
 
-8 Open
-======
+10 Finish, GDS and sign-off (engine-route-1)
+============================================
 
-* Detailed routing, GDS and ``signoff run`` of the engine: detailed
-  routing of engine-grt-3 was stopped in its seventh iteration at 49
-  violations, before it ended.
+engine-drt-2 went through the flow's fillers, final report and GDS merge
+(12 threads, about 8 minutes). Its first ``signoff run`` failed grid and
+ir: 127,506 supply pins were on no net. The global-route database had been
+rebuilt from DEF with the tile's new LEF, which drops the grid's
+connection rules, so the final report's global_connect joined nothing.
+``supply_rules.tcl``, sourced before the final report writes 6_final.odb,
+sets the rules again where the database lacks them and fails if any supply
+pin is left on no net. The second run (``signoff run
+signoff/bfp_engine.toml -j 14 --record``) on the rebuilt 6_final gave:
+
+============================================ ==============================
+Figure                                       engine-route-1
+============================================ ==============================
+Setup slack, func, SS / TT / FF              -70.2 / +45.6 / +109.6 ps
+Hold slack, func, SS / TT / FF               +16.3 / +12.2 / -16.4 ps
+Setup slack, shift, SS                       +146.1 ps
+Clock latency / skew, clk at SS              641 ps / 149 ps
+Port-register skew at SS                     90.2 ps (limit 46.9)
+Clock-pin slew at TT                         109.9 ps (limit 60)
+Wire / vias / router violations              972,847 um / 363,533 / 10
+Power on the workload                        214.5 mW, 195.2 mW of it SRAMs
+Static IR drop, VSS                          15.46% (limit 2%)
+Placed cells / cell area                     27,971 / 3,706.4 um2
+============================================ ==============================
+
+Checks that failed, each with its row in ``signoff/pending``:
+
+* slack: setup at SS in func misses on 112 endpoints by 1.984 ns in all.
+  The worst is ``ld_data[251]`` into ``u_load_unit/rows_high[248]``, whose
+  port buffer drives 41 fF of wire; then ``u_load_unit/u_gate_low`` (ENA,
+  -43.8 ps), ``u_group0/u_bank_2`` and ``u_result_path/writeback_square``.
+  ``scan_out[0]`` misses its quarter-period budget by 34.0 ps. Hold at FF
+  misses by 16.4 ps on five SRAM data pins of ``u_group0/u_bank_0``, whose
+  clock buffer stands 48 um from the SRAM's clock pin.
+* electrical: 410 pins over the 0.32 ns slew limit at SS (worst 0.773 ns
+  at ``place11682/A``), placement buffers on long spine wires, and one
+  output at 94.8 fF against 92.16 fF.
+* clocks: the compute reset register and 40 other port registers lie more
+  than 46.9 ps from the mean arrival; 19 registers of
+  ``u_result_path/writeback_square`` see 109.9 ps of clock slew at TT.
+* routing: the 10 M4 spacing marks of section 8.
+* ir: VSS drops 15.46% at ``wire5114`` (170.316, 0.27) um, a buffer in the
+  lowest row at the south edge; VDD is within its limit.
+* drc (first run, same geometry): 50 V7.M7.EN.1 markers in the 208 of
+  1,036 windows checked, at the lowest M7-M8 via of the M7 supply straps,
+  at y = 1.47 um, where the strap ends with no M7 beyond the via.
+
+Passed: lock, design, bench, placement, size, grid, coverage, structure,
+crossings, equiv, macros, parasitics, corners, gatesim, exceptions,
+constrained, sdc, power, mutants, lvs, rtl, levels and goals.
+``reports/engine_*`` hold the worst paths and the DRC summary.
+
+11 Open
+=======
+
+* The misses of section 10. The ECO stage of section 9 repairs slack and
+  slew on the global-route estimate; its detailed route is to be run to
+  its end (six iterations) and the result signed off again.
+* The SRAMs' pin-access marks (section 8), the V7 enclosure at the M7
+  straps' ends, and the VSS drop at the south edge.
+* Reading the extraction back into OpenROAD (section 8), so that the ECO
+  can repair on the routed wires.
 * Clock-gate enables from ports: ld_valid and st_ready reach their clock
   gates, which are hung about 200 ps early for their subtrees, with -6.3
-  ps left at the tree stage and -77.0 ps at global route. Splitting the
+  ps left at the tree stage, -77.0 ps at global route and -43.8 ps at
+  sign-off (engine-route-1). Splitting the
   large gates (265 and 384 registers) would shorten their subtrees, and
   hanging each a trunk stage later would give its enable 25 ps.
 * The tile's pin order crowds the far tiles' result rows into one band over

@@ -28,6 +28,9 @@ engine-cts-2    clock tree   -10.6 ps  +10.0 ps  n/a          n/a       n/a
 engine-grt-2    global route -111.5 ps -150 ps   0            n/a       n/a
 engine-cts-3    clock tree   -6.3 ps   +10.0 ps  n/a          n/a       n/a
 engine-grt-3    global route -77.0 ps  +10.0 ps  0            n/a       n/a
+engine-drt-1    detailed     n/a       n/a       46 (router)  n/a       n/a
+engine-drt-2    detailed     n/a       n/a       10 (router)  n/a       n/a
+engine-route-1  GDS          -70.2 ps  -16.4 ps  10 (router)  50        3,706 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -40,7 +43,13 @@ changes of engine_route.rst, section 5 (its worst are three clock-gate
 enables); engine-grt-2 is its global route, with the flow's repair on
 global-route parasitics, stopped during hold repair (section 6); and
 engine-cts-3 the tree stage with the tiles' clock drivers, and engine-grt-3
-its global route with the clock nets on M4 to M7 (section 7). DRC is sign-off's deck, with the stock blocks' markers left out.
+its global route with the clock nets on M4 to M7 (section 7). engine-drt-1
+and engine-drt-2 are its detailed routes, the first stopped while it held
+at 46 to 49 violations, and engine-route-1 the second's GDS with sign-off's
+figures (sections 8 and 10). For detailed routes the overflow column gives
+the router's violations left, and engine-route-1's cell area is sign-off's,
+which leaves the tiles and SRAMs out. DRC is sign-off's deck, with the stock
+blocks' markers left out.
 
 2 Records
 =========

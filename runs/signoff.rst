@@ -66,10 +66,31 @@ same step-phase copy as in the first run and now meets with 5.7 ps.
   against the plan's 58% at most, a miss listed in ``signoff/pending``.
 * SLVT share, ``scripts/check_slvt.py``: below 1% of logic cells.
 
-5 Engine
-========
+5 Engine, first routed run (engine-route-1)
+===========================================
 
-The engine's routed run is recorded in ``engine_route.rst``.
+**SIGNOFF FAIL bfp_engine.** The run and each miss are recorded in
+``engine_route.rst``, section 10; each failed check has its row in
+``signoff/pending``: slack (setup -70.2 ps at SS, hold -16.4 ps at FF),
+electrical (410 slew pins), clocks (port-register skew 90.2 ps, clock-pin
+slew 109.9 ps at TT), routing (10 M4 marks at SRAM pins), ir (VSS 15.46%)
+and drc (50 V7.M7.EN.1 markers). The other checks passed, lvs among
+them; ``runs/signoff.csv`` holds its figures, written with ``--record``.
+
+The own checks on the routed engine (``make check-scan check-latency
+check-four-state check-slvt check-reserved-tracks check-utilization
+check-flat-timing``, run by hand on engine-route-1):
+
+* scan shift: eight chains (4,992, 4,992, 4,992, 4,976, 1,019, 1,019,
+  1,019 and 872 flops) shifted 10,048 cycles with no wrong bit;
+* operand latency: 4 cycles over 64 arrivals in eight tiles;
+* four-state: no control output unknown in 190 clk and 71 hclk samples;
+* SLVT share: 1.58% of the engine's logic cells;
+* reserved M7 tracks: no shape closer than 0.048 um on the database (the
+  hand-off LEF was not written in this run, so its part did not run);
+* utilization: the tile's 58.30% fails as before; the channels are 12 um
+  at most;
+* flat timing: the figures in ``signoff/pending`` (row ``flat_timing``).
 
 6 Own checks
 ============

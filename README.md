@@ -14,11 +14,12 @@ interrupt on the 400 MHz fabric clock.
 ![Placed engine: tiles and SRAMs dark grey, spine cells coloured by unit](doc/engine_placed_small.png)
 
 The design is **not signed off**. The tile is routed to GDS and its
-`signoff run` gives SIGNOFF PASS. The engine's third build has passed
-global route (no overflow, hold met, setup -77 ps on five clock-gate
-enables in the flow's view); its detailed routing came down to 49
-violations in seven iterations and was stopped before it ended. Its GDS and
-sign-off run are still open (runs/engine_route.rst).
+`signoff run` gives SIGNOFF PASS. The engine is routed to GDS
+(engine-route-1) and its `signoff run` gives SIGNOFF FAIL: setup -70.2 ps
+at SS and hold -16.4 ps at FF, slew, clock skew and slew, 10 router marks
+at SRAM pins, 50 V7 markers at the M7 straps' ends and 15.5% VSS drop.
+Each miss stands in signoff/pending, and runs/engine_route.rst gives their
+causes and the ECO stage that repairs the timing.
 
 ## Targets and results
 
@@ -26,17 +27,17 @@ Each figure names the run that gave it; runs/ holds the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +5.7 ps at SS, hold +8.7 ps at FF, routed, extracted; engine not routed yet | tile-route-2 sign-off |
-| Fabric clock | 2.5 ns | engine not routed yet | - |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +5.7 ps at SS, hold +8.7 ps at FF; engine setup -70.2 ps at SS, hold -16.4 ps at FF, listed misses | tile-route-2, engine-route-1 sign-off |
+| Fabric clock | 2.5 ns | engine setup +471 ps at SS, hold +8.0 ps at FF on hclk paths | engine-route-1 sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
 | Pass results against the model | bit for bit | 12 of 12 bench runs pass | signoff --only bench |
 | Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized, 26,599 logic cells | tile-route-2 sign-off |
 | Tile utilization | 58% routed | 58.30%, a listed miss | tile-route-2, own check |
 | Channels between tiles | 12 um at most | 12.000 um | engine-place, own check |
-| Reserved M7 tracks | no engine shape | 0 shapes closer than 0.048 um, placed | engine-place, own check |
-| SLVT share | 28% at most | tile 0.75%, engine 0% (placed) | tile-route-2, own check |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% | tile-route-2 sign-off |
-| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's global-route netlist (its final netlist is not built yet) | engine-grt-3, make check-latency |
+| Reserved M7 tracks | no engine shape | 0 of 21,953 M7 shapes closer than 0.048 um, routed | engine-route-1, own check |
+| SLVT share | 28% at most | tile 0.75%, engine 1.58% | tile-route-2, engine-route-1, own check |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.28%; engine VSS 15.46%, a listed miss | tile-route-2, engine-route-1 sign-off |
+| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist | engine-route-1, make check-latency |
 | Line and branch coverage | 90% | 100% and 100%, one exclusion | signoff --only coverage |
 | Mutants | 85% and 70% | engine 28 of 30 and 19 of 20; tile 29 of 30 and 16 of 20 | signoff --only mutants |
 
@@ -54,14 +55,16 @@ SLVT share, reserved M7 tracks and flat timing.
 
 Open, in signoff/pending or below:
 
-- The engine's detailed routing, GDS and sign-off run
-  (runs/engine_route.rst).
+- The engine's sign-off misses (slack, electrical, clocks, routing, ir,
+  drc) and the flat-timing misses, each with its row in signoff/pending.
+  The ECO stage (`make engine-eco`) has repaired slack and slew on the
+  global-route estimate, but its detailed route has not run to its end.
+- OpenROAD's read_spef leaves nets whose flat names hold '/' unannotated,
+  so the flow's own final report and the ECO time on estimates; sign-off
+  extracts and times the layout itself.
 - Tile utilization at 58.30% against 58%.
-- The netlist simulations of scan shift, operand latency and four-state
-  reset have run on the tile's final netlist and the engine's
-  global-route netlist (engine-grt-3: eight chains shift with no wrong bit,
-  latency 4 cycles, no unknown control output), not yet on the engine's
-  final netlist; flat timing has run only on placed netlists.
+- The hand-off LEF of the engine was not written in this run, so the
+  reserved-track check ran on the database only.
 
 ## Tools
 
