@@ -354,7 +354,7 @@ Checks that failed, each with its row in ``signoff/pending``:
 * routing: the 10 M4 spacing marks of section 8.
 * ir: VSS drops 15.46% at ``wire5114`` (170.316, 0.27) um, a buffer in the
   lowest row at the south edge; VDD is within its limit.
-* drc (first run, same geometry): 50 V7.M7.EN.1 markers in the 208 of
+* drc: 50 V7.M7.EN.1 markers in the 208 of
   1,036 windows checked, at the lowest M7-M8 via of the M7 supply straps,
   at y = 1.47 um, where the strap ends with no M7 beyond the via.
 
