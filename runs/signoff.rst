@@ -90,7 +90,10 @@ check-flat-timing``, run by hand on engine-route-1):
   hand-off LEF was not written in this run, so its part did not run);
 * utilization: the tile's 58.30% fails as before; the channels are 12 um
   at most;
-* flat timing: the figures in ``signoff/pending`` (row ``flat_timing``).
+* flat timing: setup -79.4 ps at SS in func on 75 endpoints, hold -2.0 ps
+  at SS on one endpoint and -16.4 ps at FF in func on 32; TT had no
+  finding; shift at FF was stopped before it ended (row ``flat_timing`` in
+  ``signoff/pending``).
 
 6 Own checks
 ============
