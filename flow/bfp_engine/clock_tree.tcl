@@ -173,3 +173,102 @@ proc balance_port_registers {block} {
   utl::info FLW 956 "clock_tree: [expr {[llength $moved] / 2}] of [llength $port_registers] port registers moved to the mean arrival, [format %.0f $port_mean] ps"
   return [lsort -unique $moved]
 }
+
+# Buffer levels below a clock gate, down to the first net that also
+# drives something other than a buffer
+proc gate_buffer_levels {gate} {
+  set levels {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set level {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set instance [$iterm getInst]
+        if {![string match BUF* [[$instance getMaster] getName]]} {
+          return $levels
+        }
+        lappend level $instance
+      }
+    }
+    if {![llength $level]} {
+      return $levels
+    }
+    lappend levels $level
+    # The builder's dummy loads drive nothing
+    set nets {}
+    foreach buffer $level {
+      set net [[$buffer findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $levels
+}
+
+# Clock gate split into clones, one in front of each buffer of the deepest
+# level that has at most max_clones buffers. The levels above go, so each
+# clone's subtree is that many buffers shallower.
+proc split_gate {block gate max_clones} {
+  set levels [gate_buffer_levels $gate]
+  set depth 0
+  for {set index 1} {$index < [llength $levels]} {incr index} {
+    if {[llength [lindex $levels $index]] <= $max_clones} {
+      set depth $index
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+
+  set master [$gate getMaster]
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    lappend inputs $pin [[$gate findITerm $pin] getNet]
+  }
+  set count 0
+  set removed [list $gate]
+  foreach buffer [lindex $levels $depth] {
+    if {[[$buffer findITerm Y] getNet] eq "NULL"} {
+      lappend removed $buffer
+      continue
+    }
+    set clone [odb::dbInst_create $block $master "[$gate getName]_$count"]
+    foreach {pin net} $inputs {
+      [$clone findITerm $pin] connect $net
+    }
+    set output [odb::dbNet_create $block "[$gate getName]_clock_$count"]
+    $output setSigType CLOCK
+    [$clone findITerm GCLK] connect $output
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $output
+    $clone setLocation {*}[$buffer getLocation]
+    $clone setPlacementStatus PLACED
+    incr count
+  }
+
+  # The gate and the buffers above the clones
+  foreach level [lrange $levels 0 [expr {$depth - 1}]] {
+    lappend removed {*}$level
+  }
+  set nets {}
+  foreach instance $removed {
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $instance
+  }
+  foreach net [lsort -unique $nets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $count
+}

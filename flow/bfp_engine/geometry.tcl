@@ -7,6 +7,7 @@ set ::floorplan(tile_channel)    12.0
 set ::floorplan(pin_gap)          8.0
 set ::floorplan(group_channel)   12.0
 set ::floorplan(centre_gap)       5.0
+set ::floorplan(stack_gap)        2.16
 set ::floorplan(aspect_ratio)     [expr { 4.0 / 3.0 }]
 set ::floorplan(band_height)     40.0
 set ::floorplan(strip_height)    48.0
@@ -136,7 +137,7 @@ set strip_height  [dbu $::floorplan(strip_height)]
 # channels, two pin-access gaps, two groups of two bank columns around
 # their channel and a gap between the groups, widened to the outline's
 # 4:3. Any width beyond the packed one goes to the gap between the groups.
-set spine_stack [expr { $strip_height + 4 * $bank_height + $band_height }]
+set spine_stack [expr { $strip_height + 4 * $bank_height + 2 * [dbu $::floorplan(stack_gap)] + $band_height }]
 set die_height [expr { max(2 * $tile_height + $tile_channel, $spine_stack) }]
 set die_height [round_up $die_height [dbu $::floorplan(height_step)]]
 set group_width [expr { 2 * $bank_width + $group_channel }]
@@ -202,11 +203,18 @@ if { $::floorplan(centre_gap_actual) < 0 } {
 }
 
 # Bank levels, band and strip
+# The two banks of a level pair stand a stack gap apart. Abutting, the upper
+# bank's lowest M4 pin (rd_out[0]) lay 48 nm above the lower bank's M4
+# obstruction, whose corner broke the end-of-line keep-out of the pin's
+# wire: one M4 spacing mark at each of the ten abutting SRAMs in
+# engine-route-1. The gap is narrower than the rows' macro halo, so it
+# holds no cells.
 set level0 [snap_up $strip_height $bank_residue_y]
-set level1 [snap_up [expr { $level0 + $bank_height }] $bank_residue_y]
+set stack_gap [dbu $::floorplan(stack_gap)]
+set level1 [snap_up [expr { $level0 + $bank_height + $stack_gap }] $bank_residue_y]
 set band_bottom [expr { $level1 + $bank_height }]
 set level2 [snap_up [expr { $band_bottom + $band_height }] $bank_residue_y]
-set level3 [snap_up [expr { $level2 + $bank_height }] $bank_residue_y]
+set level3 [snap_up [expr { $level2 + $bank_height + $stack_gap }] $bank_residue_y]
 if { $level3 + $bank_height > $die_height } {
   utl::error FLW 963 "The spine's banks do not fit under the die's top edge."
 }
@@ -230,11 +238,11 @@ foreach group {0 1} {
 }
 
 # Exponent banks
-# Upright in the strip under the inner column of their group, with their
-# pins on the same line as the column's pins, so both groups' exponent
-# banks face the spine's centre.
+# Upright in the strip under the inner column of their group, a stack gap
+# below its lowest bank, with their pins on the same line as the column's
+# pins, so both groups' exponent banks face the spine's centre.
 lassign [origin_residue $exponent_master R0] residue_x residue_y
-set y [snap_down [expr { $level0 - $exponent_height }] $residue_y]
+set y [snap_down [expr { $level0 - $stack_gap - $exponent_height }] $residue_y]
 set ::floorplan(exponent,0) [list [snap_up $g0_east $residue_x] $y R0]
 lassign [origin_residue $exponent_master MY] residue_x residue_y
 set x [expr { $g1_west + $bank_width - $exponent_width }]

@@ -213,6 +213,39 @@ place_port_buffers $block
 buffer_tile_outputs $block
 estimate_parasitics -placement
 
+# Clock gate splits
+# A gate is hung ahead of its registers by its own subtree, so an enable
+# from an input port has about 130 ps after its budget. The load unit's and
+# the result path's gates missed by up to 114 ps (engine-cts-9). A gate
+# whose enable would miss by less than 50 ps once hung is split into
+# clones ahead of the lowest level of its subtree with at most 8 buffers,
+# each then that many buffers shallower and hung that much later. With 32,
+# the load unit's gates became 17 clones each, spread 180 um along the
+# spine, and no tree net near them had their arrival.
+set split_margin 50.0
+foreach root {clk hclk} {
+  lassign [clock_sinks $block $root] ungated gates
+  set ungated_mean [mean_arrival $ungated CLK]
+  foreach gate $gates {
+    set below        [registers_below [[$gate findITerm GCLK] getNet]]
+    set gated_mean   [mean_arrival $below CLK]
+    set gate_arrival [pin_arrival $gate CLK]
+    set path         [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max]
+    if {$gated_mean eq "" || $gate_arrival eq "" || ![llength $path]} {
+      continue
+    }
+    set target    [expr {$ungated_mean - ($gated_mean - $gate_arrival)}]
+    set predicted [expr {[get_property $path slack] - ($gate_arrival - $target)}]
+    if {$predicted >= $split_margin} {
+      continue
+    }
+    set name   [$gate getName]
+    set clones [split_gate $block $gate 8]
+    utl::info FLW 957 "post_cts: $name ([llength $below] registers, enable slack [format %.0f $predicted] ps once hung) split into $clones clones"
+  }
+}
+estimate_parasitics -placement
+
 foreach root {clk hclk} {
   lassign [clock_sinks $block $root] ungated gates
   set ungated_mean [mean_arrival $ungated CLK]

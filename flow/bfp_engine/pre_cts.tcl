@@ -38,3 +38,19 @@ foreach instance [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 942 "pre_cts: [llength $::sram_clock_pins] SRAM and [llength $::tile_clock_pins] tile clock pins held off the tree"
+
+# Clock gates in SLVT
+# A gate is hung some 300 ps ahead of its registers, and an enable from an
+# input port then has about 130 ps after its budget. The RVT gate's setup
+# time at the slow corner was 90 ps of that, the SLVT one's about 50
+# (engine-cts-9, u_result_path/u_gate from -114 to -71 ps). The footprint
+# is the same, so nothing moves.
+set slvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $instance swapMaster $slvt_gate
+    incr swapped
+  }
+}
+utl::info FLW 943 "pre_cts: $swapped clock gates swapped to ICGx1_ASAP7_75t_SL"
