@@ -149,6 +149,10 @@ export CAP_MARGIN             = 10
 # Routing and reports
 # ----------------------------------------------------------------------------
 
+# Tile outputs that still fail at global route get planned relays
+# (tile_outputs.tcl).
+export POST_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/post_grt.tcl
+
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis (PSM-0021); final_rc.tcl gives them the extraction rules'.
 export PRE_FINAL_REPORT_TCL   = $(ENGINE_DIR)/final_rc.tcl
