@@ -436,8 +436,19 @@ sized for the 10 fF that the tile's constraints assume. Each output of an
 outer tile (304 in all) now gets a buffer at the spine's edge on the pin's
 line (``spine.tcl``, called from ``post_cts.tcl`` and from the ECO stage).
 
-12 Routed extraction in the ECO (engine-eco-2)
-==============================================
+12 ECO stage on the routed extraction (engine-eco-2, engine-eco-3)
+===================================================================
+
+An ECO stage on the detailed route's ``5_2_route.odb`` times it on its
+own extraction, repairs slew and capacitance, setup at SS with scan_en
+held low and hold at FF with scan_en free, legalizes only the new and
+resized cells and routes again only the nets whose pins changed or moved.
+engine-eco-2 was the first run on the extraction (engine-drt-2), and
+engine-eco-3 a new version on a copy of engine-route-2, run as a make
+stage between detailed route and the final stages. Its routing ended, but
+its session then stopped (section 12.5), so neither version is in the
+repository. ``flow/bfp_engine/eco.tcl`` (``make engine-eco``) still
+repairs on the global-route estimate and is not part of ``engine-final``.
 
 12.1 Cause
 ----------
@@ -481,27 +492,34 @@ Read of engine-drt-2's extraction               Unannotated Partially
 12.2 Read in the ECO session
 ----------------------------
 
-A scratch copy of ``eco.tcl`` extracts the routed wires in its own session
-(OpenRCX with the platform's rules, 29,768 nets), writes the SPEF with the
-tree builder's names made plain, sets the file's divider to '|', reads it
-once for each corner with the network's divider at '|', and then puts back
-'/' and the names. Extraction and both reads take 81 s. A check then
-requires every driver whose net has wires to be annotated in full and
-stops the stage otherwise (FLW-881). On the extraction read the flow's
-way it failed with 15,394 such drivers and 8,777 partial ones.
+engine-eco-3 extracts the routed wires in its own session (OpenRCX with
+the platform's rules), writes the SPEF with the tree builder's names made
+plain, sets the file's divider to '|', reads it once for each corner with
+the network's divider at '|', and then puts back '/' and the names.
+Extraction and both reads take about 80 s. A check then requires every
+driver whose net has wires to be annotated in full and stops the stage
+otherwise (FLW-881). On the extraction read the flow's way it failed
+with 15,394 such drivers and 8,777 partial ones. On engine-route-2 it
+found 0, with 209 drivers on nets without wires.
 
-Repair builds buffer trees on the global routes, which only the estimate
-loads from the database's guides, so the estimate runs first and the
-extraction then replaces it on every net with wires. Without it
-repair_design stopped with RSZ-0074 (``found route to 1 pins, expected
-9``). Repair estimates the nets that it changes on their global route.
-With the parasitics source left at the detailed route, the end of
-incremental global routing met a corrupt edge (GRT-0228, usage 65535 at
-gcell 264, 9).
+The extraction stays on every net that repair leaves alone. Repair
+estimates the nets that it changes on their placement. The global routes
+that the database keeps can't serve on engine-route-2: repair_design
+stopped at a net whose routes reach two of its three pins::
 
-The extraction reads setup 7.8 ps above sign-off on the same endpoint
-(``u_load_unit/rows_high[248]``) and hold exactly as sign-off, as the
-following table shows.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_result_path/writeback_square\[196\]$_DFF_P_/QN' and net
+    'u_result_path/_0342_' at grid (176985, 232275): found route to 2 pins, expected 3
+
+and setup repair, on removing a buffer, met a route without a segment at
+a pin (GRT-0703). Setup repair therefore runs without buffer removal.
+With the source set to the detailed route, the end of incremental global
+routing met a corrupt edge (GRT-0228, usage 65535 at gcell 264, 9).
+
+On engine-drt-2 the extraction read setup 7.8 ps above sign-off on the
+same endpoint (``u_load_unit/rows_high[248]``) and hold exactly as
+sign-off, as the following table shows. Setup is repaired with 10 ps over
+the flow's margin for that offset.
 
 ====================================== ============ ============
 Figure                                 Setup SS     Hold FF
@@ -511,71 +529,146 @@ Routed extraction in OpenROAD          -62.4 ps     -16.4 ps
 Sign-off, engine-route-1               -70.2 ps     -16.4 ps
 ====================================== ============ ============
 
-Setup TNS on the extraction is -1,942 ps. Setup is repaired with 10 ps
-over the flow's margin for that offset.
+On engine-route-2 the extraction reads exactly sign-off's worst setup
+(-191.1 ps at SS in func) and hold (-17.5 ps at FF) of section 13.
 
-12.3 Repair on engine-drt-2
----------------------------
+12.3 Repair on engine-route-2 (engine-eco-3)
+--------------------------------------------
 
-Every run of the repair on the extraction gave the same result, in about
-six minutes at three threads, as the following table shows.
+The repair of engine-eco-3 is summed up in the following table. Each
+timing repair may add buffers for at most 1% of the instances (286).
 
 =========================== ===============================================
 Step                        Result
 =========================== ===============================================
-slew and capacitance        389 slew misses; 79 resized, 57 buffers
-setup, scan_en low          187 endpoints, -43.1 ps to -32.8 ps
-                            (``u_load_unit/u_gate_low/u_icg/ENA``);
-                            73 resized, 5 buffers, 1 removed, 1 clone,
-                            7 pin swaps
-hold, scan_en free          258 endpoints, -16.4 ps
-                            (``u_group0/u_bank_0/u_ram/wd_in[29]``) to
-                            +10.0 ps with 14 buffers
-legalization                0 failures, 26.5 um at most
-changes                     305 cells added, 130 resized, 1 removed;
-                            866 nets lose their wires
+slew and capacitance        33 slew misses, 22 buffers; setup -191.1 ps to
+                            -91.6 ps, since the worst paths ran through
+                            the outer tiles' long output wires
+setup, scan_en low          232 endpoints, -91.6 ps to -71.1 ps with 3
+                            endpoints left under the margin (clock-gate
+                            enables, ``u_load_unit/u_gate_low/u_icg/ENA``),
+                            endpoint TNS -5,124 ps to -167 ps; 235 resized
+                            (159 to another threshold voltage, 76 up),
+                            18 buffers, 3 pin swaps
+hold, scan_en free          273 endpoints, worst -60.5 ps after the setup
+                            repair (a scan input,
+                            ``u_host_if/u_cmd_queue/read_binary[1]``), to
+                            +3.7 ps with 281 buffers, short of the 10 ps
+                            margin (RSZ-0064)
+legalization                469 cells, 0 failures, 40.4 um at most
+changes                     321 cells added, 148 resized, 0 removed;
+                            781 nets lose their wires
 =========================== ===============================================
 
-The setup left is the clock-gate enables of section 13, which sizing does
-not reach.
+A net keeps its wires when its pins keep their shapes in place, so the
+159 cells that only changed threshold voltage route nothing again (866
+nets lost their wires on engine-drt-2, where the master's name counted).
+The repair takes about 6 minutes in one thread. engine-eco-2 on
+engine-drt-2 had taken setup from -43.1 ps to -32.8 ps and hold to
++10.0 ps with 14 buffers (305 cells added, 130 resized).
 
 12.4 Detailed route of the changed nets
 ---------------------------------------
 
-The router's first pass visits every region of the die, even when only
-the changed nets lack wires. Its incremental mode leaves the routed nets
-in place but still builds each region and checks its shapes, and pin
-access runs for every instance first. Two ways were run at three threads,
-as the following table shows.
+The router reads the routed wires of the database back with false
+segments. ``check_drc`` over a 40 um by 30 um box of engine-route-2's
+repaired database (140 um to 180 um by 110 um to 140 um) reported 10,000
+shorts, 10,000 rect-only and 10,000 min-area marks, where the router had
+left none, for example one M3 segment across 14 nets::
 
-=========================== ================== ===========================
-Figure                      Routed nets kept   Unchanged nets held as
-                            as they are        special nets
-=========================== ================== ===========================
-pin access                  6.2 to 9.4 min     4.2 min
-first pass, 10%             4.5 to 7.3 min     1.5 to 2.4 min
-first pass, 30%             825,154 marks,     3,076 marks, 10.8 min,
-                            25.8 min, 22.1 GB  15.6 GB
-first pass, end             killed by the      8,730 marks, 54.2 min,
-                            kernel at 22.8 GB  17.9 GB at peak
-=========================== ================== ===========================
+    violation type: Short
+        srcs: net:group0_square\[109\] net:group0_square\[121\]
+        bbox = (142.3080, 113.1210) - (142.3260, 113.1390) on Layer M3
 
-Holding copies each unchanged routed signal net without a non-default
-rule into special wiring, takes its guides off and marks it special, so
-that the router sees its shapes as fixed and routes only the 866 changed
-nets and the clock nets of the tiles' rule. The regular wires stay in the
-database and the guides come back after routing. Copying 29,609 nets takes
-14 s. The cause of the first way's 825,154 marks, where engine-drt-2 had
-ended with 10, was not found before the run was killed. The held way's
-first pass routed 48,161 um of wire and left 8,730 marks, most of them
-shorts (2,799 on M5, 1,043 on M4) and rect-only marks on M4 and M5 (618
-and 678), against 10 after engine-drt-2. Its second pass still had 8,253
-marks at 30% after 20 minutes and was stopped, so no ECO database of the
-new stage exists and its slack after routing is not known. The stage in
-``flow/bfp_engine/eco.tcl`` stays on the global-route estimate until a
-run of the new stage ends clean.
+A routed net that keeps its guides is also taken up again by track
+assignment. The two earlier ways of engine-eco-2 met both faults, as the
+following table shows. With the routed nets left as they were, the first
+pass took up the whole die from the guides (139,457 vertical wires in
+track assignment, 362,576 guides) and ran into 825,154 marks at 30%.
+With the unchanged nets held as special nets, the clock nets of the
+tiles' non-default rule were left out of the hold and read back falsely:
+a check of the same box with every other net held found 50 shorts and
+27 rect-only marks, every one on those clock nets
+(``u_result_path/gather_clock``, ``clknet_0_u_load_unit\/low_clock``),
+and the held run's 8,730 marks were mostly of that kind (2,799 shorts on
+M5 and 1,043 on M4).
 
-12.5 Final report
+=========================== ================== ================== ==================
+Figure                      Routed nets kept   Held, clock nets   Every unchanged
+                            (engine-eco-2)     not (engine-eco-2) net held
+                                                                  (engine-eco-3)
+=========================== ================== ================== ==================
+threads                     3                  3                  4
+pin access                  6.2 to 9.4 min     4.2 min            2.1 min
+first pass                  killed at 22.8 GB  54.2 min, 8,730    18.1 min, 1,154
+                            (825,154 marks at  marks              marks
+                            30%)
+passes 2 to 5               not reached        8,253 at 30% of    154, 88, 40, 40
+                                               pass 2, stopped    (42.7 min in all)
+peak memory                 22.8 GB            17.9 GB            14.9 GB
+=========================== ================== ================== ==================
+
+engine-eco-3 holds every unchanged routed net, the clock nets included,
+as a special net with its own shapes and without its guides (26,576
+nets), so that the router reads no routed wire back and routes only the
+781 changed nets. The regular wires stay in the database, to be checked
+unchanged after routing (FLW-883) when the guides come back. A net that
+stops the router on a pin without access point (DRT-1231) is released,
+loses its wires and is routed again, at most twice; engine-eco-3 met
+none.
+
+The 40 marks left are 36 shorts and 4 spacing marks on M2 and M3. In 30
+of them a net that repair created meets a held net, and the rest are
+between rerouted nets and held nets or VSS, for example::
+
+    violation type: Short
+        srcs: net:net12064 net:u_operand_net/net18669
+        bbox = (165.9910, 148.8060) - (166.0280, 148.8240) on Layer M2
+
+A held wire can't give way, so these need its net released before
+routing (the unchanged nets whose wires cross the pin area of a new or
+moved cell on M1 to M3). The 38 SRAM pin marks of section 13 no longer
+show, most likely because the router does not judge a held wire against
+a fixed obstruction. Their wires were not routed again, so they remain in
+the layout.
+
+12.5 The stage in the flow
+--------------------------
+
+engine-eco-3 ran as two sessions of its ``eco.tcl``: ``ECO_STEP=repair``
+read ``5_2_route.odb``, repaired, took the wires off the changed nets and
+wrote ``5_eco_repaired.odb``, and ``ECO_STEP=route`` was to route,
+release the held nets, extract again, place the fillers and write
+``5_eco.odb``. ``engine-final`` was then to copy ``5_eco.odb`` to
+``6_1_fill.odb`` in place of the stock density fill's copy of
+``5_route.odb`` (the platform sets no ``FILL_CONFIG``) and run
+``do-6_report`` and ``do-gds``, so that ``5_2_route.odb`` and
+``5_route.odb`` stay the router's. The two ``make`` runs on the copy are
+summed up in the following table.
+
+=========================== ===============================================
+Run                         Result
+=========================== ===============================================
+one session, end iteration  killed by the kernel at 31.4 GB in the fifth
+6                           pass (stubborn tiles on the 40 marks), after
+                            16.9 GB at most in the first four; the
+                            router beside it went on
+two sessions, end           repair 6 min; routing 42.7 min at 4 threads,
+iteration 4                 40 marks, 14.9 GB at peak; then
+                            ``malloc_consolidate(): unaligned fastbin chunk
+                            detected`` (signal 6) right after routing,
+                            where the held nets are released, so no
+                            ``5_eco.odb``, GDS or sign-off
+=========================== ===============================================
+
+Holding and releasing the same 26,576 nets without routing in between
+passed in its own session, with every held wire unchanged. The next
+version writes the routed database before it releases anything and
+releases in a new session, releases before routing the held nets that
+cross a changed cell's pins, and ends routing after the fourth pass.
+Setup and hold after routing are not known.
+
+12.6 Final report
 -----------------
 
 The final report reads ``6_final.spef`` back the same way. With a
