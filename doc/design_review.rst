@@ -132,7 +132,7 @@ on the RTL, all twelve runs.
      - Synthesis settings alone move the count by half, so the limits hold
        twice the estimate as a ceiling. DOTS is still chosen against 27,000
        cells, and the planned sizes stand.
-     - sign-off size check (engine-route-2, tile-route-3), cell counts at first synthesis (runs/sizing.rst)
+     - sign-off size check (engine-route-3, tile-route-3), cell counts at first synthesis (runs/sizing.rst)
      - passed
    * - 14
      - A 124 um tile placed MX at y = 136 um puts its M4 pins 8 nm off the
@@ -140,8 +140,8 @@ on the RTL, all twelve runs.
      - minor
      - Tile sizes and origins are chosen so that pins and straps land on the M4
        and M5 tracks of the top in all four orientations.
-     - floorplan check (scripts/check_floorplan.py), detailed route of the top (engine-drt-3)
-     - passed at the tiles' pins; 38 marks remain at SRAM pins, a separate fault listed in signoff/pending
+     - floorplan check (scripts/check_floorplan.py), detailed route of the top (engine-drt-4) and sign-off's routing check (engine-route-3)
+     - passed, no router mark
    * - 15
      - An outline sized at exactly 58% of the synthesized area reaches about
        64% once repair buffers, clock buffers and taps are added.
@@ -210,7 +210,7 @@ on the RTL, all twelve runs.
      - The drop analysis of the top loads every placed tile with its own
        power from the sustained workload, and the check fails where a tile
        has no power assigned.
-     - signoff ir at the top (engine-route-2): each of the eight tiles draws
+     - signoff ir at the top (engine-route-3): each of the eight tiles draws
        8.85 mW (tile-route-3's own figure), each bank SRAM 7.02 mW and each
        exponent SRAM 5.01 mW in the power list of the drop analysis; the
        current file was not summed pin by pin

@@ -37,6 +37,13 @@ engine-grt-4    global route -139.1 ps +10.0 ps  0            n/a       n/a
 engine-drt-3    detailed     n/a       n/a       38 (router)  n/a       n/a
 engine-route-2  GDS          -191.1 ps -17.5 ps  38 (router)  0         3,638 um2
 engine-cts-9    clock tree   -40.9 ps  +10.0 ps  n/a          n/a       n/a
+engine-cts-10   clock tree   -70.7 ps  +10.0 ps  n/a          n/a       n/a
+engine-cts-11   clock tree   n/a       -41.7 ps  n/a          n/a       n/a
+engine-cts-12   clock tree   n/a       -129.1 ps n/a          n/a       n/a
+engine-grt-5    global route -105.9 ps +10.0 ps  0            n/a       n/a
+engine-grt-6    global route +3.1 ps   n/a       0            n/a       n/a
+engine-drt-4    detailed     n/a       n/a       0 (router)   n/a       n/a
+engine-route-3  GDS          -8.5 ps   -26.5 ps  0 (router)   0         3,372 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -67,6 +74,17 @@ engine-cts-4 to engine-cts-7 were trials of the fourth build's tree stage
 through engine-grt-4 and engine-drt-3 to engine-route-2 (section 13).
 engine-cts-9 tried the spine-edge output buffers and the port-register
 move on the same placement, and was not routed.
+
+The fifth build (engine_route.rst, section 14) started again from the
+floorplan with the SRAM stack gap. engine-cts-10 is its tree stage with
+SLVT clock gates and gate splits of up to eight clones, read on the saved
+database with placement parasitics (setup) and from the flow's hold
+repair; engine-cts-11 and engine-cts-12 were trials with up to 32 clones,
+whose hold figures are the flow's repair and a reading of the saved
+database, and were not routed. engine-grt-5 is engine-cts-10's global
+route, engine-grt-6 the same database after the relays on the failing
+tile outputs (its setup read on the global-route estimate), engine-drt-4
+its detailed route, and engine-route-3 the GDS with sign-off's figures.
 
 2 Records
 =========

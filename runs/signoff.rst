@@ -129,7 +129,46 @@ checks' make variables pointed at the two builds:
   modes; shift setup met at every corner (row ``flat_timing`` in
   ``signoff/pending``).
 
-7 Own checks
+7 Engine, fifth build (engine-route-3)
+======================================
+
+**SIGNOFF FAIL bfp_engine** on engine-route-3 (``signoff run
+signoff/bfp_engine.toml -j 10 --record -D
+results=build/engine/results/asap7/bfp_engine/r10``), 25 checks passed,
+with tile-route-3's views and layout. slack (setup -8.5 ps at SS on three
+scan hops between tiles, hold -26.5 ps at FF on 66 writeback registers),
+electrical (52 slew pins at SS) and clocks (port-register skew 85.0 ps
+at SS, clock-pin slew 151.8 ps at TT) are open, each under its row in
+``signoff/pending``. routing failed only because its pending row no
+longer had a miss under it: the router left no mark, and the row was
+removed. A run of routing alone after that (``--only routing --out
+build/signoff/engine_routing_r10``) passed all 6 items. ir (VSS 0.99%,
+VDD 0.97%), drc (0 markers beyond the stock blocks'), lvs, equiv, rtl,
+power (208.2 mW on the workload) and the die-area goal (98,761 um2
+against 99,645 um2) pass. ``engine_route.rst``, section 14, has the build
+and compares it with engine-route-2.
+
+Own checks on engine-route-3 with tile-route-3, run by hand with the
+checks' make variables pointed at the two builds:
+
+* scan shift: the eight chains shifted 10,048 cycles with no wrong bit;
+* operand latency: 4 cycles over 64 arrivals in eight tiles;
+* four-state: no control output unknown in 190 clk and 71 hclk samples;
+* netlist passes: 4 runs bit for bit against the model (forward,
+  backward and weight-gradient passes in both rounding modes);
+* utilization: the tile 57.45% (limit 58%), widest channel 12.000 um;
+* SLVT share: 2.04% of the engine's logic cells, 0.49% of the tile's;
+* reserved M7 tracks: no shape closer than 0.048 um on the database;
+* flat timing (``make check-flat-timing``, every mode and corner to its
+  end): setup at SS in func -233.9 ps on 109 endpoints and at TT -50.8 ps
+  on 3, hold at FF -29.9 ps on 68 endpoints in both modes, shift setup met
+  at every corner (row ``flat_timing`` in ``signoff/pending``). The worst
+  setup paths are operand-bus bits into the tiles, whose net from one
+  BUFx5 to four tiles reaches the first cell behind the far tile's pin
+  with 1.27 ns of slew, a slew that the tile's Liberty view does not
+  judge.
+
+8 Own checks
 ============
 
 ============================= ======================================== ==========================

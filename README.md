@@ -11,20 +11,21 @@ exponent banks, the transpose network, the sequencer and the ports: 256-bit
 load and 128-bit store streams on the compute clock, and AHB-Lite with an
 interrupt on the 400 MHz fabric clock.
 
-![Routed engine (engine-route-2): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_routed.png)
+![Routed engine (engine-route-3): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS (tile-route-3)
 and its `signoff run` gives SIGNOFF PASS. The engine is routed to GDS
-(engine-route-2, from commit a67c392 with tile-route-3's views and layout)
-and its `signoff run` gives SIGNOFF FAIL: setup -191.1 ps at SS and hold
--17.5 ps at FF, 32 slew pins, port-register skew 105.3 ps and clock-pin
-slew 103.1 ps, and 38 router marks at SRAM pins. Its static IR drop (0.99%)
-and DRC now pass. Each miss stands in signoff/pending with its best
-figure, and runs/engine_route.rst, sections 11 to 14, gives the causes,
-the fixes already in the scripts but not yet in a routed build, and what
-is still open. engine-route-2 was built by the flow's own stages in a
-variant folder of its own; `make engine-final` builds the base variant with
-the scripts as they now stand, which hold the later fixes.
+(engine-route-3, from the scripts of commit 4de0f85 with tile-route-3's
+views and layout) and its `signoff run` gives SIGNOFF FAIL on three
+classes: slack (setup -8.5 ps at SS on three scan hops between tiles,
+hold -26.5 ps at FF on 66 writeback registers), electrical (52 slew pins)
+and clocks (port-register skew 85.0 ps, clock-pin slew 151.8 ps at TT).
+Routing has no router mark, and static IR drop and DRC pass. Each miss
+stands in signoff/pending with its best figure, and runs/engine_route.rst,
+section 14, gives the causes and what is still open. engine-route-3 was
+built by the flow's own stages in variant folders of its own (r8 to
+global route, r10 after it); `make engine-final` builds the base variant
+with the same scripts.
 
 ## Targets and results
 
@@ -32,17 +33,17 @@ Each figure names the run that gave it; runs/ holds the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup -191.1 ps at SS, hold -17.5 ps at FF (best engine setup -70.2 ps, engine-route-1), listed misses | tile-route-3, engine-route-2 sign-off |
-| Fabric clock | 2.5 ns | engine setup +471 ps at SS, hold +8.0 ps at FF on hclk paths | engine-route-1 sign-off |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup -8.5 ps at SS, hold -26.5 ps at FF, listed misses | tile-route-3, engine-route-3 sign-off |
+| Fabric clock | 2.5 ns | engine setup +500.9 ps at SS, hold +8.7 ps at FF on hclk paths | engine-route-3 sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
-| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-route-1 and tile-route-2 | signoff --only bench, make check-netlist-passes |
+| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-route-3 and tile-route-3 | signoff --only bench, make check-netlist-passes |
 | Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized | tile-route-3 sign-off |
 | Tile utilization | 58% routed | 57.45% | tile-route-3, own check |
-| Channels between tiles | 12 um at most | 12.000 um | engine-route-2, own check |
+| Channels between tiles | 12 um at most | 12.000 um | engine-route-3, own check |
 | Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-2 (engine-route-2) |
-| SLVT share | 28% at most | tile 0.49%, engine 3.14% | tile-route-3, engine-route-2, own check |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-route-2 sign-off |
-| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-route-2 with tile-route-3, make check-latency |
+| SLVT share | 28% at most | tile 0.49%, engine 2.04% | tile-route-3, engine-route-3, own check |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-route-3 sign-off |
+| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-route-3 with tile-route-3, make check-latency |
 | Line and branch coverage | 90% | 100% and 100%, one exclusion | signoff --only coverage |
 | Mutants | 85% and 70% | engine 28 of 30 and 19 of 20; tile 29 of 30 and 16 of 20 | signoff --only mutants |
 
@@ -63,19 +64,19 @@ tracks, scan shift, latency, four-state reset and the netlist passes.
 
 Open, in signoff/pending or below:
 
-- The engine's sign-off misses (slack, electrical, clocks, routing) and
-  flat timing (setup -210.4 ps at SS, hold -17.5 ps at FF on
-  engine-route-2 with tile-route-3).
-- The spine-edge buffers for the outer tiles' outputs and the move of late
-  port registers (spine.tcl, clock_tree.tcl) are in the tree stage's
-  scripts but have not been through a routed build.
+- The engine's sign-off misses (slack, electrical, clocks) on
+  engine-route-3, and flat timing across both levels (setup -233.9 ps at
+  SS, hold -29.9 ps at FF on engine-route-3 with tile-route-3).
+- The result path's nested clock gates, which give the hold misses, the
+  port-register skew and the clock-pin slew (runs/engine_route.rst,
+  section 14.4).
 - The ECO stage repairs on the routed extraction in a scratch version
-  (runs/engine_route.rst, section 12), but its detailed route has not
-  ended within an hour, so `eco.tcl` still repairs on the global-route
-  estimate and is not part of `engine-final`. The flow's final report
-  reads the routed extraction in full.
-- The hand-off views of engine-route-2 and tile-route-3 (handoff-2) carry
-  the engine's sign-off misses.
+  (runs/engine_route.rst, section 12), but its detailed route of the
+  changed nets has not ended in a usable database, so `eco.tcl` still
+  repairs on the global-route estimate and is not part of `engine-final`.
+  The flow's final report reads the routed extraction in full.
+- The hand-off views were last built on engine-route-2 and tile-route-3
+  (handoff-2), and release 1.0 waits for a signed-off engine.
 
 ## Tools
 
