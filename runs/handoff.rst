@@ -291,17 +291,28 @@ as sign-off did, and the reserved-track check found no M7 shape closer than
 GDS (2,118 engine shapes, 20,062 via-cell shapes, tiles included) and in
 the LEF (1,890 obstruction bars). Every planted fault was caught again.
 
-8 Not run, open
+8 Third run (handoff-3)
+=======================
+
+``make handoff HANDOFF_ENGINE_RESULTS=build/engine/results/asap7/bfp_engine/r10
+HANDOFF_THREADS=4`` ran the same targets on engine-route-3 and
+tile-route-3 and ended with status 0. Every view was written and read
+back, the engine's SDC timed its netlist at -8.5 / +8.8 ps (setup / hold
+at SS in func), as sign-off did, and +134.2 / +33.7 ps in shift. The
+reserved-track check found no M7 shape closer than 0.048 um in the
+database (1,459 signal wires), in the GDS (1,706 engine shapes, 19,229
+via-cell shapes, tiles included) and in the LEF (1,890 obstruction bars).
+Every planted fault was caught again.
+
+9 Not run, open
 ===============
 
-* The views rest on engine-route-1 and tile-route-2. The engine is not
-  signed off (doc/integration.rst, section 12), and ``make handoff`` is to
-  run again on the next build.
+* The views rest on engine-route-3 and tile-route-3. The engine is not
+  signed off (doc/integration.rst, section 12).
 * The tile views that the engine's flow and sign-off read
-  (build/tile/base/abstract) were not written again with the corrected
-  script, so engine-route-1's figures at the tile outputs still rest on arcs
-  about 27 ps late at SS. ``make tile-views`` writes them anew with the next
-  routed tile.
+  (build/tile/base/abstract) were written anew from tile-route-3's routed
+  database with the script as corrected in section 2.2, one corner a
+  session and without a port driver.
 * A Liberty output has one clock-to-output table, the latest path's. The
   netlist's earliest path is shorter by up to 434.2 ps at SS on the engine
   (hrdata[0]) and 19.1 ps on the tile. This is printed and not judged.

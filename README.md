@@ -24,8 +24,8 @@ Routing has no router mark, and static IR drop and DRC pass. Each miss
 stands in signoff/pending with its best figure, and runs/engine_route.rst,
 section 14, gives the causes and what is still open. engine-route-3 was
 built by the flow's own stages in variant folders of its own (r8 to
-global route, r10 after it); `make engine-final` builds the base variant
-with the same scripts.
+global route, r10 after it) and then copied into the base variant's
+folders, which `make engine-final` builds with the same scripts.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Each figure names the run that gave it; runs/ holds the records.
 | Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized | tile-route-3 sign-off |
 | Tile utilization | 58% routed | 57.45% | tile-route-3, own check |
 | Channels between tiles | 12 um at most | 12.000 um | engine-route-3, own check |
-| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-2 (engine-route-2) |
+| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-3 (engine-route-3) |
 | SLVT share | 28% at most | tile 0.49%, engine 2.04% | tile-route-3, engine-route-3, own check |
 | Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-route-3 sign-off |
 | Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-route-3 with tile-route-3, make check-latency |
@@ -75,8 +75,9 @@ Open, in signoff/pending or below:
   changed nets has not ended in a usable database, so `eco.tcl` still
   repairs on the global-route estimate and is not part of `engine-final`.
   The flow's final report reads the routed extraction in full.
-- The hand-off views were last built on engine-route-2 and tile-route-3
-  (handoff-2), and release 1.0 waits for a signed-off engine.
+- The hand-off views of engine-route-3 and tile-route-3 (handoff-3) carry
+  the engine's sign-off misses, and release 1.0 waits for a signed-off
+  engine.
 
 ## Tools
 
