@@ -19,8 +19,8 @@ specification.
 The macro is not signed off. Section 12 lists every known limitation with its
 reason, the sign-off misses among them. The figures of this datasheet come
 from the routed databases of the runs named beside them: the tile of
-tile-route-2, the engine of engine-route-1, and their hand-off views of
-handoff-1. Every figure that names one of these runs will change with the
+tile-route-3, the engine of engine-route-3, and their hand-off views of
+handoff-3. Every figure that names one of these runs will change with the
 next build.
 
 The outline is given in the following table.
@@ -28,13 +28,13 @@ The outline is given in the following table.
 ============================ ========================================= ==============
 Item                         Value                                     Run
 ============================ ========================================= ==============
-Size                         362.880 x 272.160 um (98,761 um2)         engine-route-1
-LEF class                    BLOCK                                     handoff-1
+Size                         362.880 x 272.160 um (98,761 um2)         engine-route-3
+LEF class                    BLOCK                                     handoff-3
 Placement                    R0 or MX (section 5)
-Signal pins                  513, on M5 at the south edge              handoff-1
-Supply pins                  VDD and VSS on M8 and M9                  handoff-1
+Signal pins                  513, on M5 at the south edge              handoff-3
+Supply pins                  VDD and VSS on M8 and M9                  handoff-3
 Routing layers used          M1 to M7, every third M7 track left open
-Tile outline                 51.408 x 129.600 um, eight placements     tile-route-2
+Tile outline                 51.408 x 129.600 um, eight placements     tile-route-3
 ============================ ========================================= ==============
 
 2 Views
@@ -86,7 +86,7 @@ recorded in runs/handoff.rst.
 Every signal pin of the engine is a 0.024 x 0.240 um rectangle on M5 at the
 south edge (y = 0), within x = 132.288 to 230.616 um of the macro's left edge.
 The pins are grouped by interface as given in the following table, in the
-engine's LEF of handoff-1.
+engine's LEF of handoff-3.
 
 ================= =================================================== ===== ===================== =======
 Interface         Ports                                               Pins  x (um)                Clock
@@ -120,7 +120,7 @@ engine interface, section 7.
 ---------------
 
 The supply pins are the straps of the engine's two top layers, given in the
-following table from the LEF of handoff-1. Each M8 strap runs the whole
+following table from the LEF of handoff-3. Each M8 strap runs the whole
 width of the macro and each M9 strap nearly its whole height.
 
 ====== ===== ============ ====== ======= ============ =============================
@@ -149,14 +149,14 @@ sign-off on the sustained workload.
 ========== ======= =============================== ==============
 Level      Share   Measured                        Run
 ========== ======= =============================== ==============
-bfp_tile   1.0%    0.28%                           tile-route-2
-bfp_engine 2.0%    VDD 0.96%, VSS 15.46% (a miss)  engine-route-1
+bfp_tile   1.0%    0.28%                           tile-route-3
+bfp_engine 2.0%    VDD 0.97%, VSS 0.99%            engine-route-3
 Total      3.0%
 ========== ======= =============================== ==============
 
-The VSS drop peaks at (170.316, 0.27) um, in the lowest row at the south
-edge, and its cause is not yet found (section 12). The SoC's own drop to the
-M9 straps comes in addition to the 3%.
+The engine's drop peaks at u_tile_7's supply pins on VSS (6.95 mV) and at
+u_tile_4's on VDD (6.75 mV). The SoC's own drop to the M9 straps comes in
+addition to the 3%.
 
 4.3 Power
 ---------
@@ -167,8 +167,8 @@ one square every 16 cycles, is given in the following table.
 ============== ================================================ ==============
 Level          Power                                            Run
 ============== ================================================ ==============
-bfp_engine     214.5 mW, of which 195.2 mW in the 26 macros     engine-route-1
-bfp_tile       9.11 mW, of which 2.09 mW in the clock tree      tile-route-2
+bfp_engine     208.2 mW, of which 193.1 mW in the 26 macros     engine-route-3
+bfp_tile       8.85 mW, of which 2.08 mW in the clock tree      tile-route-3
 ============== ================================================ ==============
 
 Each fakeram_256x64 is counted at 4 mW and each fakeram7_256x32 at 2 mW, 68 mW
@@ -200,13 +200,13 @@ x = 0.176 + 0.192 k um, off the SoC's set, and is not supported.
 scripts/check_reserved_tracks.py holds every M7 shape to the 0.048 um rule on
 the routed database, on the GDS with the tiles' layout merged (every M7
 shape of every cell, flattened) and on the LEF's pins and obstructions. The
-results of handoff-1 are given in the following table.
+results of handoff-3 are given in the following table.
 
 ============================= ============ ================= ==========
 Input                         M7 shapes    Closest to a line Result
 ============================= ============ ================= ==========
-Routed database               21,953       0.048 um          pass
-GDS, tiles merged             22,019       0.048 um          pass
+Routed database               20,860       0.048 um          pass
+GDS, tiles merged             20,935       0.048 um          pass
 LEF pins and obstructions     1,890        0.048 um          pass
 ============================= ============ ================= ==========
 
@@ -232,7 +232,7 @@ both clocks run at 100 MHz.
 
 Both clock pins drive the engine's own trees. The mean clock arrival at the
 flip-flops of each clock, from its pin, is given in the following table from
-the read-back of handoff-1 (netlist with SPEF, no derate). The Liberty arcs
+the read-back of handoff-3 (netlist with SPEF, no derate). The Liberty arcs
 include it, since a setup arc is the data path less this arrival and a
 clock-to-output arc starts from the pin. The SoC's clock tree balances the
 engine's port registers by clocking the engine's pin this much earlier than
@@ -241,13 +241,13 @@ its own registers.
 ====== ============= =========== =========== ===========
 Clock  Flip-flops    SS          TT          FF
 ====== ============= =========== =========== ===========
-clk    3,057         547.3 ps    423.7 ps    353.7 ps
-hclk   872           176.5 ps    131.9 ps    107.2 ps
+clk    3,057         536.3 ps    421.0 ps    357.5 ps
+hclk   872           156.7 ps    120.3 ps    100.7 ps
 ====== ============= =========== =========== ===========
 
-Sign-off's own clock report, with 5% OCV, gave 641 ps of clock latency and
-149 ps of skew on clk at SS, and 90.2 ps of port-register skew against a
-limit of 46.9 ps (engine-route-1), a miss listed in section 12.
+Sign-off's own clock report, with 5% OCV, gave 627 ps of clock latency and
+195 ps of skew on clk at SS, and 85.0 ps of port-register skew against a
+limit of 46.9 ps (engine-route-3), a miss listed in section 12.
 
 7 Resets
 ========
@@ -321,19 +321,19 @@ both.
 The read-back compares each view with OpenSTA's timing of the netlist and
 SPEF at the same corner, under the conditions of the model, on 7 inputs
 (setup and hold) and 7 outputs (clock-to-output at 10 fF) of the engine,
-and 5 inputs and 4 outputs of the tile. The largest differences of handoff-1
+and 5 inputs and 4 outputs of the tile. The largest differences of handoff-3
 are given in the following table, and runs/handoff.rst holds every port.
 
 ========== ====== ============================= ================================
 Level      Corner Setup, hold and latest        Earliest clock-to-output, not
                   clock-to-output               modelled
 ========== ====== ============================= ================================
-bfp_engine SS     0.3 ps                        434.2 ps (hrdata[0])
-bfp_engine TT     0.2 ps                        290.0 ps (hrdata[0])
-bfp_engine FF     0.2 ps                        210.6 ps (hrdata[0])
-bfp_tile   SS     3.2 ps                        19.1 ps (result_row[0])
-bfp_tile   TT     2.2 ps                        13.5 ps
-bfp_tile   FF     1.6 ps                        10.8 ps
+bfp_engine SS     0.5 ps                        455.2 ps (hrdata[0])
+bfp_engine TT     0.3 ps                        304.9 ps (hrdata[0])
+bfp_engine FF     0.3 ps                        222.0 ps (hrdata[0])
+bfp_tile   SS     0.9 ps                        19.3 ps (norm_peak[5])
+bfp_tile   TT     0.6 ps                        12.8 ps
+bfp_tile   FF     0.4 ps                        9.9 ps
 ========== ====== ============================= ================================
 
 A Liberty output has one clock-to-output table, the latest path's, which
@@ -350,7 +350,7 @@ bfp_engine_func.sdc times the engine at 938 ps and 2.5 ns. In scan shift
 scan_en is held high, both clocks run at 100 MHz, and bfp_engine_shift.sdc
 times it. scan_en is the shift enable and the test enable of every clock
 gate. The eight scan chains are given in the following table from the
-netlist simulation of engine-route-1.
+netlist simulation of engine-route-3.
 
 ====== ======= ============ ============================================
 Chain  Clock   Flip-flops   Contents
@@ -400,28 +400,20 @@ reason. The sign-off misses stand in signoff/pending with their figures.
 ========================================== ================================================================
 Limitation                                 Reason and effect
 ========================================== ================================================================
-Not signed off: setup at SS -70.2 ps,      engine-route-1's sign-off on 112 endpoints (worst ld_data[251]
-hold at FF -16.4 ps                        over a 40 fF port wire) and five SRAM data pins of
-                                           u_group0/u_bank_0, whose clock buffer is 48 um from the clock
-                                           pin. The ECO stage repairs them on the global-route estimate, but
-                                           its detailed route has not run to its end, so the GDS holds none
-                                           of it
-Slew, capacitance and clock misses         410 pins over the 0.32 ns slew limit at SS, one output at 94.8 fF
-                                           against 92.16 fF, port-register skew 90.2 ps against 46.9 ps and
-                                           clock-pin slew 109.9 ps at TT against 60 ps (engine-route-1)
-Routing and DRC marks                      10 M4 spacing marks at SRAM pins under the macros' full M4
-                                           obstruction, and 50 V7.M7.EN.1 markers where an M7 strap ends at
-                                           its M7-M8 via (engine-route-1)
-VSS drop 15.46% against 2%                 At a buffer in the lowest row at the south edge. The cause is not
-                                           yet found (engine-route-1)
+Not signed off: setup at SS -8.5 ps,       engine-route-3's sign-off: three scan hops between tiles timed in
+hold at FF -26.5 ps                        the functional mode, and 66 writeback registers behind the result
+                                           path's nested clock gates, which are clocked late. The ECO stage
+                                           that would repair them is not yet part of the flow
+Slew and clock misses                      52 pins over the 0.32 ns slew limit at SS, port-register skew
+                                           85.0 ps against 46.9 ps and clock-pin slew 151.8 ps at TT against
+                                           60 ps, from the result path's gated clock (engine-route-3)
 Flat timing                                The project's flat check with the routed tile's netlist gave
-                                           setup -79.4 ps at SS and hold -16.4 ps at FF on 32 endpoints
-                                           (engine-route-1)
-Tile utilization 58.30% against 58%        The tree stage's 1,707 hold buffers, mostly on scan hops
-                                           (tile-route-2)
+                                           setup -233.9 ps at SS on operand-bus bits into the tiles, whose
+                                           slew behind the far tile's pin the tile's Liberty view does not
+                                           judge, and hold -29.9 ps at FF (engine-route-3)
 Earliest clock-to-output                   A Liberty output has one table, the latest path's, so the hold of an
                                            SoC register that captures an engine output is optimistic by up
-                                           to 434 ps at SS (hrdata[0]) on the Liberty view (section 9)
+                                           to 455 ps at SS (hrdata[0]) on the Liberty view (section 9)
 No derate in the Liberty                   write_timing_model leaves derates out, so the arcs hold neither the
                                            5% OCV nor the SRAMs' 10%
 Ideal clock edge at the clock pins         The arcs were written with no driver on clk and hclk, so the SoC's
@@ -436,10 +428,4 @@ Flat names in the netlist                  The final netlist is flat, and its na
                                            without a warning. OpenROAD's read_spef on the routed engine's
                                            own database finds none of these nets, so the engine's Liberty
                                            is written from the linked netlist instead
-Tile views of engine-route-1               The tile's views that the engine's flow and sign-off read were
-                                           written after the tile had been timed under its SDC, which
-                                           made each clock-to-output arc 27 ps later at SS than the
-                                           tile's netlist. The hand-off views are written before any timing.
-                                           engine-route-1's figures at the tile outputs rest on the late
-                                           arcs
 ========================================== ================================================================
