@@ -44,6 +44,8 @@ engine-grt-5    global route -105.9 ps +10.0 ps  0            n/a       n/a
 engine-grt-6    global route +3.1 ps   n/a       0            n/a       n/a
 engine-drt-4    detailed     n/a       n/a       0 (router)   n/a       n/a
 engine-route-3  GDS          -8.5 ps   -26.5 ps  0 (router)   0         3,372 um2
+engine-cts-13   clock tree   -70.6 ps  +9.1 ps   n/a          n/a       n/a
+engine-cts-14   clock tree   -77.4 ps  +10.0 ps  n/a          n/a       n/a
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -85,6 +87,9 @@ database, and were not routed. engine-grt-5 is engine-cts-10's global
 route, engine-grt-6 the same database after the relays on the failing
 tile outputs (its setup read on the global-route estimate), engine-drt-4
 its detailed route, and engine-route-3 the GDS with sign-off's figures.
+engine-cts-13 and engine-cts-14 were later trials of the tree stage on
+engine-cts-10's placement (engine_route.rst, section 14.4), read the same
+way, and were not routed.
 
 2 Records
 =========
