@@ -148,6 +148,12 @@ power (208.2 mW on the workload) and the die-area goal (98,761 um2
 against 99,645 um2) pass. ``engine_route.rst``, section 14, has the build
 and compares it with engine-route-2.
 
+With the routing row removed and engine-route-3 copied into the base
+folders, the configuration's defaults were run again (``signoff run
+signoff/bfp_engine.toml -j 12 --record``): **SIGNOFF OPEN bfp_engine**, 26
+checks passed, slack, clocks and electrical open under their rows, with
+the same figures.
+
 Own checks on engine-route-3 with tile-route-3, run by hand with the
 checks' make variables pointed at the two builds:
 

@@ -16,11 +16,12 @@ interrupt on the 400 MHz fabric clock.
 The design is **not signed off**. The tile is routed to GDS (tile-route-3)
 and its `signoff run` gives SIGNOFF PASS. The engine is routed to GDS
 (engine-route-3, from the scripts of commit 4de0f85 with tile-route-3's
-views and layout) and its `signoff run` gives SIGNOFF FAIL on three
-classes: slack (setup -8.5 ps at SS on three scan hops between tiles,
-hold -26.5 ps at FF on 66 writeback registers), electrical (52 slew pins)
-and clocks (port-register skew 85.0 ps, clock-pin slew 151.8 ps at TT).
-Routing has no router mark, and static IR drop and DRC pass. Each miss
+views and layout) and its `signoff run` gives SIGNOFF OPEN, with 26
+checks passed and three classes open: slack (setup -8.5 ps at SS on
+three scan hops between tiles, hold -26.5 ps at FF on 66 writeback
+registers), electrical (52 slew pins) and clocks (port-register skew
+85.0 ps, clock-pin slew 151.8 ps at TT). Routing has no router mark, and
+static IR drop and DRC pass. Each miss
 stands in signoff/pending with its best figure, and runs/engine_route.rst,
 section 14, gives the causes and what is still open. engine-route-3 was
 built by the flow's own stages in variant folders of its own (r8 to
