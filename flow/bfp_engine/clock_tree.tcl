@@ -72,6 +72,65 @@ proc mean_arrival {instances pin} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
+# Registers clocked from a net through buffers, inverters and gates
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set instance [$iterm getInst]
+    set master   [[$instance getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $instance
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set output [[$instance findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[registers_below $output]
+      }
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$instance findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[registers_below $output]
+      }
+    }
+  }
+  return $found
+}
+
+# Registers and clock gates hung on a root's tree
+proc clock_sinks {block root} {
+  set ungated {}
+  set gates   {}
+  foreach instance [$block getInsts] {
+    set master [[$instance getMaster] getName]
+    if {![string match SDF* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    set net [[$instance findITerm CLK] getNet]
+    if {$net eq "NULL" || [leaf_root $net] ne $root} {
+      continue
+    }
+    if {[string match ICG* $master]} {
+      lappend gates $instance
+    } else {
+      lappend ungated $instance
+    }
+  }
+  return [list $ungated $gates]
+}
+
+# Registers of a clock, gated ones included
+proc domain_registers {block root} {
+  set registers {}
+  foreach instance [$block getInsts] {
+    if {[string match SDF* [[$instance getMaster] getName]] && [stitch_domain $instance] eq $root} {
+      lappend registers $instance
+    }
+  }
+  return $registers
+}
+
 # Tree nets of a root: outputs of buffers that the root reaches without a
 # gate, with their arrival and place. The port's own net stays out: it
 # should drive the root buffer alone.
@@ -81,8 +140,8 @@ proc tree_nets {block root} {
     if {![string match BUF* [[$instance getMaster] getName]]} {
       continue
     }
-    # A macro pin's own buffer drives that pin alone
-    if {[string match *_clock_buffer [$instance getName]] || [string match *_clock_driver [$instance getName]]} {
+    # Own buffers of macro pins and delays of gates
+    if {[regexp {_clock_(buffer|driver|delay_[0-9]+)$} [$instance getName]]} {
       continue
     }
     set output [[$instance findITerm Y] getNet]
@@ -114,9 +173,58 @@ proc pick_net {nets target x y} {
   return $best
 }
 
+# A macro clock pin gets a buffer of its own, placed halfway between the
+# tree buffer that drives the chosen net and the pin, which halves the
+# longest wire of the two. With place_at, the buffer goes there instead.
+proc hang_pin {block pin net name {place_at {}}} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "${name}_clock_buffer"]
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  set pin_box [$pin getBBox]
+  set sink_x  [$pin_box xMin]
+  set sink_y  [$pin_box yMin]
+  set driver_x $sink_x
+  set driver_y $sink_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  if {[llength $place_at] == 2} {
+    $buffer setLocation {*}$place_at
+  } else {
+    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Once hung, a macro's clock pin arrives later than its tree net by the
+# buffer and the wires. Where it misses its target by more than 15 ps,
+# the buffer moves to the tree net that is earlier or later by that miss.
+proc refine_pin {nets pin buffer target} {
+  set instance [$pin getInst]
+  set arrival  [pin_arrival $instance [[$pin getMTerm] getName]]
+  if {$arrival eq "" || abs($arrival - $target) <= 15.0} {
+    return
+  }
+  set input     [$buffer findITerm A]
+  set net       [$input getNet]
+  set net_time  [pin_arrival $buffer A]
+  lassign [$buffer getLocation] x y
+  lassign [pick_net $nets [expr {$net_time - ($arrival - $target)}] $x $y] better better_time
+  $input disconnect
+  $input connect $better
+  utl::info FLW 952 "post_cts: [$instance getName] clock at [format %.0f $arrival] ps for [format %.0f $target] ps, buffer moved from [$net getName] to [$better getName] ([format %.0f $better_time] ps)"
+}
+
 # Port registers
-# The port budgets count from the port registers' mean arrival. An
-# ungated one that the tree clocks more than 30 ps off that mean moves to
+# The port budgets count from the register nearest the clock's mean
+# arrival over all its registers. An ungated port register that the tree
+# clocks more than 30 ps off that mean moves to
 # the nearest tree net at the mean, two at most on a net. In
 # engine-route-1 the compute reset register was at +90 ps, and in
 # engine-cts-8 the leaves alone gave no net earlier than the late
@@ -145,7 +253,7 @@ proc balance_port_registers {block} {
       lappend port_registers $instance
     }
   }
-  set port_mean [mean_arrival $port_registers CLK]
+  set port_mean [mean_arrival [domain_registers $block clk] CLK]
   set nets  [tree_nets $block clk]
   set added [dict create]
   set moved {}
@@ -271,4 +379,77 @@ proc split_gate {block gate max_clones} {
     }
   }
   return $count
+}
+
+# Clock gate driving a net, through buffers and inverters
+proc driving_gate {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Unloaded buffers up the tree
+proc prune_net {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    set loads  0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach iterm [$driver getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Nested gate fed by its own clone of the outer gate
+proc feed_nested_gate {block gate} {
+  set clock_pin [$gate findITerm CLK]
+  set old_net   [$clock_pin getNet]
+  set outer     [driving_gate $old_net]
+  if {$outer eq "NULL"} {
+    return NULL
+  }
+  set clone [odb::dbInst_create $block [$outer getMaster] "[$gate getName]_feed"]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$outer findITerm $pin] getNet]
+  }
+  set output [odb::dbNet_create $block "[$gate getName]_feed_clock"]
+  $output setSigType CLOCK
+  [$clone findITerm GCLK] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+  $clone setLocation {*}[$gate getLocation]
+  $clone setPlacementStatus PLACED
+  lappend ::feed_clones [$clone getName]
+  prune_net $old_net
+  return $outer
 }

@@ -139,19 +139,26 @@ export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
 export SRAM_CLOCK_ADVANCE     = 60
 export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 100
 
-# Slew and capacitance repair aims 20% and 10% under the limits, since
-# placement and global-route wires came out longer once routed: 410 pins
-# missed the 320 ps slew limit at SS in engine-route-1.
-export SLEW_MARGIN            = 20
+# Slew and capacitance repair aims 30% and 10% under the limits from the
+# tree stage on (placement keeps 20%, engine.mk), since global-route wires
+# came out longer once routed: 410 pins missed the 320 ps slew limit at SS
+# in engine-route-1, and 52 still did at 20% in engine-route-3, most of
+# them drivers' own outputs.
+export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 10
 
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------
 
-# Tile outputs that still fail at global route get planned relays
-# (tile_outputs.tcl).
+# After global route the clock gates are trimmed against the registers'
+# mean (clock_trim.tcl), timing is repaired again, and tile outputs that
+# still fail get planned relays (tile_outputs.tcl). A delay buffer in front
+# of a gate is taken as CLOCK_DELAY_STEP ps, and leaf nets are split above
+# CLOCK_LEAF_SLEW ps of clock slew at the slow corner (60 ps at TT).
 export POST_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/post_grt.tcl
+export CLOCK_DELAY_STEP       = 20
+export CLOCK_LEAF_SLEW        = 50
 
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # drop analysis (PSM-0021); final_rc.tcl gives them the extraction rules'.

@@ -53,27 +53,6 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
-# Registers clocked from a net through buffers and inverters
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set instance [$iterm getInst]
-    set master   [[$instance getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend found $instance
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set output [[$instance findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend found {*}[registers_below $output]
-      }
-    }
-  }
-  return $found
-}
-
 # Root buffer of a clock: the buffer on the port's net
 proc root_buffer {block root} {
   foreach iterm [[$block findNet $root] getITerms] {
@@ -85,75 +64,7 @@ proc root_buffer {block root} {
   utl::error FLW 950 "post_cts: no root buffer on $root"
 }
 
-proc clock_sinks {block root} {
-  set ungated {}
-  set gates   {}
-  foreach instance [$block getInsts] {
-    set master [[$instance getMaster] getName]
-    if {![string match SDF* $master] && ![string match ICG* $master]} {
-      continue
-    }
-    set net [[$instance findITerm CLK] getNet]
-    if {$net eq "NULL" || [leaf_root $net] ne $root} {
-      continue
-    }
-    if {[string match ICG* $master]} {
-      lappend gates $instance
-    } else {
-      lappend ungated $instance
-    }
-  }
-  return [list $ungated $gates]
-}
-
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-# A macro clock pin gets a buffer of its own, placed halfway between the
-# tree buffer that drives the chosen net and the pin, which halves the
-# longest wire of the two. With place_at, the buffer goes there instead.
-proc hang_pin {block pin net name {place_at {}}} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "${name}_clock_buffer"]
-  set output [odb::dbNet_create $block "${name}_clock"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
-  set pin_box [$pin getBBox]
-  set sink_x  [$pin_box xMin]
-  set sink_y  [$pin_box yMin]
-  set driver_x $sink_x
-  set driver_y $sink_y
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
-  if {[llength $place_at] == 2} {
-    $buffer setLocation {*}$place_at
-  } else {
-    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]
-  }
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Once hung, a macro's clock pin arrives later than its tree net by the
-# buffer and the wires. Where it misses its target by more than 15 ps,
-# the buffer moves to the tree net that is earlier or later by that miss.
-proc refine_pin {nets pin buffer target} {
-  set instance [$pin getInst]
-  set arrival  [pin_arrival $instance [[$pin getMTerm] getName]]
-  if {$arrival eq "" || abs($arrival - $target) <= 15.0} {
-    return
-  }
-  set input     [$buffer findITerm A]
-  set net       [$input getNet]
-  set net_time  [pin_arrival $buffer A]
-  lassign [$buffer getLocation] x y
-  lassign [pick_net $nets [expr {$net_time - ($arrival - $target)}] $x $y] better better_time
-  $input disconnect
-  $input connect $better
-  utl::info FLW 952 "post_cts: [$instance getName] clock at [format %.0f $arrival] ps for [format %.0f $target] ps, buffer moved from [$net getName] to [$better getName] ([format %.0f $better_time] ps)"
-}
 
 # Rows stand in the spine only, so a tile's clock buffer stands at the
 # spine's edge on the line of the tile's clock pin. The wire from there
@@ -246,6 +157,24 @@ foreach root {clk hclk} {
 }
 estimate_parasitics -placement
 
+# Nested clock gates
+# A gate inside another gate's subtree (the result path's writeback gate
+# behind its gather gate) was clocked through both subtrees, and its 128
+# registers came 114 ps after the mean in engine-route-3, which gave hold
+# misses of up to 26.5 ps at FF. Each such gate gets a clone of its outer
+# gate, beside it, that drives its clock pin alone. The clone is then hung
+# like any gate, through a buffer of its own.
+set ::feed_clones {}
+foreach instance [$block getInsts] {
+  if {[string match ICG* [[$instance getMaster] getName]] && [$instance getName] ni $::feed_clones} {
+    set outer [feed_nested_gate $block $instance]
+    if {$outer ne "NULL"} {
+      utl::info FLW 958 "post_cts: nested gate [$instance getName] fed by a clone of [$outer getName]"
+    }
+  }
+}
+estimate_parasitics -placement
+
 foreach root {clk hclk} {
   lassign [clock_sinks $block $root] ungated gates
   set ungated_mean [mean_arrival $ungated CLK]
@@ -322,69 +251,29 @@ foreach root {clk hclk} {
   # Gates onto the tree net whose arrival and their depth meet the
   # ungated registers' mean
   set nets [tree_nets $block $root]
+  set clone_buffers {}
   foreach entry $depths {
     lassign $entry gate depth count
     set target [expr {$ungated_mean - $depth}]
     lassign [$gate getLocation] x y
-    lassign [pick_net $nets $target $x $y] net arrival
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect $net
+    if {[$gate getName] in $::feed_clones} {
+      lassign [pick_net $nets [expr {$target - 20.0}] $x $y] net arrival
+      set buffer [hang_pin $block $clock_pin $net [string map {/ _} [$gate getName]]]
+      lappend clone_buffers [list $clock_pin $buffer $target]
+    } else {
+      lassign [pick_net $nets $target $x $y] net arrival
+      $clock_pin connect $net
+    }
     utl::info FLW 949 "post_cts: [$gate getName] ($count registers, [format %.0f $depth] ps deep) on [$net getName] at [format %.0f $arrival] ps, target [format %.0f $target] ps"
   }
-}
-
-# Nested clock gates
-# A gate inside a gated subtree (the result path's writeback gates behind
-# its gather gate) was hung on one of that subtree's leaves, and its
-# registers came some 240 ps after the mean. Each moves up to the net of
-# the first buffer below its outer gate, which is the same gated clock
-# without the outer subtree's lower levels. (On the outer gate's own
-# output, the ICGx1 drove the wire to the nested gate with 410 ps of slew.)
-proc outer_gate_output {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gclk [[$driver findITerm GCLK] getNet]
-      foreach iterm [$gclk getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isOutputSignal] && [string match BUF* [[$load getMaster] getName]]} {
-          return [[$load findITerm Y] getNet]
-        }
-      }
-      return $gclk
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  foreach entry $clone_buffers {
+    lassign $entry clock_pin buffer target
+    refine_pin $nets $clock_pin $buffer $target
   }
-  return NULL
 }
-foreach instance [$block getInsts] {
-  if {![string match ICG* [[$instance getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$instance findITerm CLK]
-  set net       [$clock_pin getNet]
-  set outer     [outer_gate_output $net]
-  if {$outer eq "NULL" || $outer eq $net} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $outer
-  utl::info FLW 954 "post_cts: nested gate [$instance getName] moved from [$net getName] to [$outer getName]"
-}
-estimate_parasitics -placement
 
 # SRAMs
 # Each SRAM clock pin is hung, through a buffer of its own on the tree net

@@ -71,6 +71,15 @@ if {$driving_cell} {
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
+# Transition limit
+# The tile's timing view gives its inputs no transition limit, and its setup
+# arcs are single values that assume a sharp edge at the pin. In engine-route-3
+# an operand-bus net from one BUFx5 to four tiles reached the far tile's first
+# cell with 1.27 ns of transition, and flat timing missed setup there by
+# 233.9 ps where the view showed slack.
+# The library's own limit then holds on every pin, the tiles' included.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

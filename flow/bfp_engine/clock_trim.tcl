@@ -1,0 +1,290 @@
+# ============================================================================
+# clock_trim.tcl : clock arrivals trimmed on the global routes
+# ============================================================================
+
+# The tree stage balances on placement estimates, which put the deep
+# subtrees of the large gates too late. In engine-route-3 the operand
+# network's three gates (1,575 registers, four buffer levels each) were
+# clocked 64 ps before the other registers, and the result path's early
+# gather clone 78 ps before them. The mean over every register, from which
+# the port budgets count, then fell between the groups, and 211 port
+# registers lay more than 46.9 ps from it. The global routes give the
+# groups' offsets within about 10 ps of sign-off, so the gates are trimmed
+# here.
+
+set ::clock_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::clock_delay_count  0
+
+# Stray registers
+# A register on a gated subtree's upper net, beside its buffers, takes that
+# net's slow edge: u_result_path/writeback_square[7] hung 67 um from the
+# gather clone's buffer with 152 ps of clock slew at TT (limit 60 ps). Such
+# a register moves to the net of the nearest buffer below that clocks
+# registers.
+proc hang_stray_registers {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [leaf_root $net] ne ""} {
+      continue
+    }
+    set leaves    {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master   [[$instance getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master] && ![string match *_clock_* [$instance getName]]} {
+        set output [[$instance findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [registers_below $output]]} {
+          lappend leaves [list $output {*}[$instance getLocation]]
+        }
+      }
+    }
+    if {![llength $leaves]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach entry $leaves {
+        lassign $entry output leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best          $output
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      utl::info FLW 960 "clock_trim: [[$iterm getInst] getName] moved from [$net getName] to [$best getName]"
+    }
+  }
+  return $moved
+}
+
+# Delay buffers behind a gate
+# They go on the gate's own output, so that the shared tree net in front
+# of it keeps its pins and its routes.
+proc add_clock_delay {block gate count} {
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name   "[string map {/ _} [$gate getName]]_clock_delay_[incr ::clock_delay_count]"
+    set buffer [odb::dbInst_create $block $::clock_delay_master $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+proc remove_clock_delay {gate count} {
+  set output  [[$gate findITerm GCLK] getNet]
+  set removed 0
+  while {$removed < $count} {
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match *_clock_delay_* [$buffer getName]]} {
+      break
+    }
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      $iterm disconnect
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# Gates against the latest large group
+# Moves between tree nets came in steps of 25 ps or more and shifted the
+# other gates on those nets, and three passes on engine-route-3's global
+# routes swung the load unit's gates between -25 and +24 ps. The gates are
+# therefore only delayed, toward the latest mean among the gates of at
+# least 64 registers, which the ungated registers also lie near. Each gate
+# is measured before any is changed, since a changed net has no parasitics
+# until it is routed again. Each delay buffer is taken as step ps, and a
+# miss under three quarters of a step is left, since one buffer behind the
+# operand network's gates gave about 25 ps and the gates then swung by a
+# buffer from pass to pass.
+proc latest_group {block root} {
+  lassign [clock_sinks $block $root] ungated gates
+  set latest ""
+  foreach gate $gates {
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    set mean      [mean_arrival $registers CLK]
+    if {[llength $registers] >= 64 && $mean ne "" && ($latest eq "" || $mean > $latest)} {
+      set latest $mean
+    }
+  }
+  return $latest
+}
+
+proc trim_clock_gates {block root target tolerance step} {
+  lassign [clock_sinks $block $root] ungated gates
+  set misses {}
+  foreach gate $gates {
+    set mean [mean_arrival [registers_below [[$gate findITerm GCLK] getNet]] CLK]
+    if {$mean ne "" && abs($mean - $target) > $tolerance} {
+      lappend misses [list $gate [expr {$mean - $target}]]
+    }
+  }
+  set changed 0
+  foreach entry $misses {
+    lassign $entry gate miss
+    set count [expr {int(abs($miss) / $step + 0.25)}]
+    if {$count == 0} {
+      continue
+    }
+    if {$miss < 0} {
+      add_clock_delay $block $gate $count
+      set action "$count delay buffers added"
+    } elseif {[set removed [remove_clock_delay $gate $count]]} {
+      set action "$removed delay buffers removed"
+    } else {
+      continue
+    }
+    incr changed
+    utl::info FLW 961 "clock_trim: [$gate getName] registers [format %+.0f $miss] ps off [format %.0f $target] ps, $action"
+  }
+  return $changed
+}
+
+# Macro clock pins
+# The SRAMs and tiles were aimed at the registers' mean at the tree stage.
+# Their buffers move to the tree net that meets the trimmed mean less their
+# advance or the tile's insertion delay.
+proc aim_macro_clocks {block root} {
+  set mean [mean_arrival [domain_registers $block $root] CLK]
+  set nets [tree_nets $block $root]
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![string match *_clock_buffer $name] && ![string match *_clock_driver $name]} {
+      continue
+    }
+    set pin [clock_macro_pin $instance]
+    if {$pin eq "NULL" || [leaf_root [[$instance findITerm A] getNet]] ne $root} {
+      continue
+    }
+    # A tile's pin has a buffer behind its driver, and only the driver moves
+    set macro [[[$pin getInst] getMaster] getName]
+    if {[string match *_clock_driver $name]} {
+      set target [expr {$mean - $::env(TILE_CLOCK_LATENCY)}]
+    } elseif {[string match fakeram* $macro]} {
+      set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE)}]
+    } else {
+      continue
+    }
+    refine_pin $nets $pin $instance $target
+  }
+}
+
+# Macro clock pin behind a macro's own buffers
+proc clock_macro_pin {buffer} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return NULL
+    }
+    set load [lindex $loads 0]
+    set instance [$load getInst]
+    if {[[$instance getMaster] isBlock]} {
+      return $load
+    }
+    if {![string match BUF* [[$instance getMaster] getName]]} {
+      return NULL
+    }
+    set buffer $instance
+  }
+  return NULL
+}
+
+# Slow leaves
+# A leaf net whose registers see more clock slew than the limit gets a
+# second driver, beside the first on the same input, for the half of its
+# registers farthest from the first. At the far half's centre, the clone's
+# longer input wire clocked its registers up to 30 ps late. The clock's slew limit at TT is 60 ps,
+# and the clock wires' slew is nearly the same at every corner.
+proc split_slow_leaves {block limit} {
+  set split 0
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {![string match BUF* [$master getName]] || [string match *_clock_* [$instance getName]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![string match SDF* [[$load getMaster] getName]]} {
+        set registers {}
+        break
+      }
+      lappend registers $iterm
+      set slew [get_property [get_pins "[$load getName]/CLK"] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $registers] < 2 || $worst <= $limit} {
+      continue
+    }
+    lassign [$instance getLocation] x y
+    set ranked {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    set name  "[$instance getName]_split"
+    set clone [odb::dbInst_create $block $master $name]
+    set net   [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$instance findITerm A] getNet]
+    [$clone findITerm Y] connect $net
+    foreach entry $far {
+      lassign $entry distance iterm
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr split
+    utl::info FLW 962 "clock_trim: [$output getName] at [format %.0f $worst] ps of clock slew, [llength $far] of [llength $registers] registers moved to $name"
+  }
+  return $split
+}
