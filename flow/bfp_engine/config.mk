@@ -139,12 +139,13 @@ export POST_CTS_SDC           = $(PROJECT_DIR)/flow/constraints/bfp_engine.sdc
 export SRAM_CLOCK_ADVANCE     = 60
 export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 100
 
-# Slew and capacitance repair aims 30% and 10% under the limits from the
-# tree stage on (placement keeps 20%, engine.mk), since global-route wires
-# came out longer once routed: 410 pins missed the 320 ps slew limit at SS
-# in engine-route-1, and 52 still did at 20% in engine-route-3, most of
-# them drivers' own outputs.
-export SLEW_MARGIN            = 30
+# Slew and capacitance repair aims 20% and 10% under the limits, since
+# placement and global-route wires came out longer once routed: 410 pins
+# missed the 320 ps slew limit at SS in engine-route-1. At 30% from the
+# tree stage on, with placement at 20%, the global-route stage's repair
+# inserted buffers one incremental route at a time and had reached 12,000
+# of 27,000 nets after 30 minutes, so it was stopped.
+export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 
 # ----------------------------------------------------------------------------
