@@ -43,10 +43,8 @@ $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_CONFIG) $(EN
 $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_HOOKS) $(ENGINE_TILE_LEF)
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
 
-# Placement repairs slew 20% under the limit; the later stages take
-# SLEW_MARGIN from config.mk.
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb
-	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' SLEW_MARGIN=20 do-place
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
 
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
