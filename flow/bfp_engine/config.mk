@@ -141,10 +141,7 @@ export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 100
 
 # Slew and capacitance repair aims 20% and 10% under the limits, since
 # placement and global-route wires came out longer once routed: 410 pins
-# missed the 320 ps slew limit at SS in engine-route-1. At 30% from the
-# tree stage on, with placement at 20%, the global-route stage's repair
-# inserted buffers one incremental route at a time and had reached 12,000
-# of 27,000 nets after 30 minutes, so it was stopped.
+# missed the 320 ps slew limit at SS in engine-route-1.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 
@@ -158,6 +155,11 @@ export CAP_MARGIN             = 10
 # of a gate is taken as CLOCK_DELAY_STEP ps, and leaf nets are split above
 # CLOCK_LEAF_SLEW ps of clock slew at the slow corner (60 ps at TT).
 export POST_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/post_grt.tcl
+# The stock repair after global route is left to post_grt.tcl's repair on
+# the trimmed clock. With the transition limit on the tiles' pins, the
+# stock slew repair inserted its buffers one incremental route at a time
+# and had reached 12,000 of 27,000 nets after 26 minutes (engine-grt-7).
+export SKIP_INCREMENTAL_REPAIR = 1
 export CLOCK_DELAY_STEP       = 20
 export CLOCK_LEAF_SLEW        = 50
 
