@@ -52,14 +52,26 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(CTS_HOOKS)
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 
-# Timing repair on the routed wires (eco.tcl), from 5_2_route.odb to
-# 5_2_eco.odb. It is not yet a stage of engine-final.
+# ECO on the routed extraction (eco.tcl), from the detailed route's
+# 5_2_route.odb to 5_4_eco.odb, which has its fillers. It is not yet a
+# stage of engine-final. Each step is a session of its own. A route
+# session that stops on a pin without access point (DRT-1231) is followed
+# by an access session and runs again, twice at most.
+ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
+  run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
+
 .PHONY: engine-eco
-engine-eco: $(ENGINE_RESULTS)/5_2_eco.odb
-$(ENGINE_RESULTS)/5_2_eco.odb: $(ENGINE_RESULTS)/5_route.odb $(CURDIR)/flow/bfp_engine/eco.tcl
+engine-eco: $(ENGINE_RESULTS)/5_4_eco.odb
+$(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_route.odb $(CURDIR)/flow/bfp_engine/eco.tcl
 	mkdir -p $(ENGINE_OUT)
-	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_eco.odb ECO_REPORT=$(ENGINE_OUT)/eco.rpt \
-	  $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	ECO_STEP=repair $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_repair
+	for attempt in 1 2 3; do \
+	  ECO_STEP=route $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	  grep -q DRT-1231 $(ENGINE_WORK)/logs/asap7/bfp_engine/$(ENGINE_VARIANT)/5_4_eco_route.log || exit 1; \
+	  ECO_STEP=access $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_access || exit 1; \
+	done
+	ECO_STEP=release $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_release
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
