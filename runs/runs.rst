@@ -46,6 +46,8 @@ engine-drt-4    detailed     n/a       n/a       0 (router)   n/a       n/a
 engine-route-3  GDS          -8.5 ps   -26.5 ps  0 (router)   0         3,372 um2
 engine-cts-13   clock tree   -70.6 ps  +9.1 ps   n/a          n/a       n/a
 engine-cts-14   clock tree   -77.4 ps  +10.0 ps  n/a          n/a       n/a
+engine-grt-7    global route n/a       n/a       0            n/a       n/a
+engine-grt-8    global route -76.9 ps  +8.4 ps   0            n/a       n/a
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -89,7 +91,12 @@ tile outputs (its setup read on the global-route estimate), engine-drt-4
 its detailed route, and engine-route-3 the GDS with sign-off's figures.
 engine-cts-13 and engine-cts-14 were later trials of the tree stage on
 engine-cts-10's placement (engine_route.rst, section 14.4), read the same
-way, and were not routed.
+way, and were not routed. engine-grt-7 and engine-grt-8 belong to the
+sixth build, made again from synthesis with the transition limit, the
+nested-gate clones and the clock trim (engine_route.rst, section 15).
+engine-grt-7 was stopped twice in the stock repair after global route;
+engine-grt-8 skips that repair, and its figures were read in a session of
+its own on the written database, in the flow's view.
 
 2 Records
 =========
@@ -119,3 +126,7 @@ passed with the new settings; the steps before it had passed on 84f17a2.
 ``make ci`` now includes coverage in its sign-off checks. The floorplan
 check's planted failure printed its two expected misses (a tile turned to
 R0, and its pins off the top's tracks), and the run went on.
+
+On commit fd661b7 (the transition limit, the nested-gate clones and the
+clock trim) ``.ci/run`` passed on a clean clone with an empty HOME in
+25.6 minutes, while the engine's global route ran beside it.

@@ -26,7 +26,13 @@ stands in signoff/pending with its best figure, and runs/engine_route.rst,
 section 14, gives the causes and what is still open. engine-route-3 was
 built by the flow's own stages in variant folders of its own (r8 to
 global route, r10 after it) and then copied into the base variant's
-folders, which `make engine-final` builds with the same scripts.
+folders. The scripts have since changed (a transition limit on every pin,
+clones for the nested clock gates and a clock trim after global route),
+so `make engine-final` now builds the sixth build, which has been judged
+only at global route (engine-grt-8, runs/engine_route.rst, section 15):
+its port registers lie within 74.5 ps of the mean against 84.7 ps, but
+1,014 pins, most of them the tiles' operand-bus inputs, miss the
+transition limit.
 
 ## Targets and results
 
@@ -68,14 +74,15 @@ Open, in signoff/pending or below:
 - The engine's sign-off misses (slack, electrical, clocks) on
   engine-route-3, and flat timing across both levels (setup -233.9 ps at
   SS, hold -29.9 ps at FF on engine-route-3 with tile-route-3).
-- The result path's nested clock gates, which give the hold misses, the
-  port-register skew and the clock-pin slew (runs/engine_route.rst,
-  section 14.4).
-- The ECO stage repairs on the routed extraction in a scratch version
-  (runs/engine_route.rst, section 12), but its detailed route of the
-  changed nets has not ended in a usable database, so `eco.tcl` still
-  repairs on the global-route estimate and is not part of `engine-final`.
-  The flow's final report reads the routed extraction in full.
+- The operand bus into the tiles under the transition limit, the load
+  unit's input budget after the clock trim, and the single ungated port
+  registers that the trim leaves (runs/engine_route.rst, sections 15.4
+  and 16).
+- The ECO stage (`make engine-eco`) repairs on the routed extraction and
+  reached the targets on engine-route-3 before routing, but the router
+  crashes after its last pass while nets are held, so the stage is not
+  part of `engine-final` (runs/engine_route.rst, section 12). The flow's
+  final report reads the routed extraction in full.
 - The hand-off views of engine-route-3 and tile-route-3 (handoff-3) carry
   the engine's sign-off misses, and release 1.0 waits for a signed-off
   engine.
