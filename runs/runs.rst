@@ -130,3 +130,6 @@ R0, and its pins off the top's tracks), and the run went on.
 On commit fd661b7 (the transition limit, the nested-gate clones and the
 clock trim) ``.ci/run`` passed on a clean clone with an empty HOME in
 25.6 minutes, while the engine's global route ran beside it.
+On commit fca7561 (the records of the sixth build, with the ECO stage's
+sessions) it passed again in 26.8 minutes, beside the engine's detailed
+route.
