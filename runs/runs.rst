@@ -48,6 +48,8 @@ engine-cts-13   clock tree   -70.6 ps  +9.1 ps   n/a          n/a       n/a
 engine-cts-14   clock tree   -77.4 ps  +10.0 ps  n/a          n/a       n/a
 engine-grt-7    global route n/a       n/a       0            n/a       n/a
 engine-grt-8    global route -76.9 ps  +8.4 ps   0            n/a       n/a
+engine-drt-5    detailed     n/a       n/a       0 (router)   n/a       n/a
+engine-route-4  GDS          -84.0 ps  -1.1 ps   0 (router)   n/a       n/a
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -96,7 +98,9 @@ sixth build, made again from synthesis with the transition limit, the
 nested-gate clones and the clock trim (engine_route.rst, section 15).
 engine-grt-7 was stopped twice in the stock repair after global route;
 engine-grt-8 skips that repair, and its figures were read in a session of
-its own on the written database, in the flow's view.
+its own on the written database, in the flow's view. engine-drt-5 is its
+detailed route and engine-route-4 the GDS, with the figures of a partial
+sign-off run (slack, clocks, electrical and routing only).
 
 2 Records
 =========

@@ -28,11 +28,12 @@ built by the flow's own stages in variant folders of its own (r8 to
 global route, r10 after it) and then copied into the base variant's
 folders. The scripts have since changed (a transition limit on every pin,
 clones for the nested clock gates and a clock trim after global route),
-so `make engine-final` now builds the sixth build, which has been judged
-only at global route (engine-grt-8, runs/engine_route.rst, section 15):
-its port registers lie within 74.5 ps of the mean against 84.7 ps, but
-1,014 pins, most of them the tiles' operand-bus inputs, miss the
-transition limit.
+so `make engine-final` now builds the sixth build (engine-route-4,
+runs/engine_route.rst, section 15). Its partial sign-off run (slack,
+clocks, electrical and routing) gives hold -1.1 ps at FF, port-register
+skew 77.3 ps with 4 of 693 registers over, and routing clean, but setup
+-84.0 ps at SS and 1,103 pins, most of them the tiles' operand-bus
+inputs, over the transition limit.
 
 ## Targets and results
 
