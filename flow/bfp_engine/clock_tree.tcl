@@ -222,15 +222,9 @@ proc refine_pin {nets pin buffer target} {
 }
 
 # Port registers
-# The port budgets count from the register nearest the clock's mean
-# arrival over all its registers. An ungated port register that the tree
-# clocks more than 30 ps off that mean moves to
-# the nearest tree net at the mean, two at most on a net. In
-# engine-route-1 the compute reset register was at +90 ps, and in
-# engine-cts-8 the leaves alone gave no net earlier than the late
-# registers' own. Scan and test ports are held by case analysis in the
-# functional mode, and stay out.
-proc balance_port_registers {block} {
+# Registers behind data inputs and ahead of data outputs. Scan and test
+# ports are held by case analysis in the functional mode, and stay out.
+proc port_registers {block root} {
   set data_inputs {}
   foreach port [all_inputs] {
     if {![regexp {^(clk|hclk|scan_.*|test_.*)$} [get_full_name $port]]} {
@@ -243,16 +237,28 @@ proc balance_port_registers {block} {
       lappend data_outputs $port
     }
   }
-  set port_registers {}
+  set registers {}
   foreach cell [lsort -unique [concat \
       [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
       [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]]] {
     set instance [sta::sta_to_db_inst $cell]
     if {$instance ne "NULL" && [string match SDF* [[$instance getMaster] getName]]
-        && [stitch_domain $instance] eq "clk"} {
-      lappend port_registers $instance
+        && [stitch_domain $instance] eq $root} {
+      lappend registers $instance
     }
   }
+  return $registers
+}
+
+# The port budgets count from the register nearest the clock's mean
+# arrival over all its registers. An ungated port register that the tree
+# clocks more than 30 ps off that mean moves to
+# the nearest tree net at the mean, two at most on a net. In
+# engine-route-1 the compute reset register was at +90 ps, and in
+# engine-cts-8 the leaves alone gave no net earlier than the late
+# registers' own.
+proc balance_port_registers {block} {
+  set port_registers [port_registers $block clk]
   set port_mean [mean_arrival [domain_registers $block clk] CLK]
   set nets  [tree_nets $block clk]
   set added [dict create]

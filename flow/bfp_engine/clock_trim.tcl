@@ -288,3 +288,60 @@ proc split_slow_leaves {block limit} {
   }
   return $split
 }
+
+# Registers on trunk nets
+# The tree stage hangs far port registers on upper tree nets, which then
+# also drive buffers across the die. In engine-route-4 such a net had
+# 1,784 um of wire, its registers 127 ps of clock slew at TT (limit 60 ps),
+# and the trim's later mean left four of them 52 to 77 ps early at SS, over
+# the port-register bar of 46.9 ps. Each register on a net that also
+# drives a tree buffer, and each port register more than tolerance
+# before the mean, gets delay buffers of its own in front of its clock
+# pin: one step for each step that it is early, and one at least on such
+# a net.
+proc hang_trunk_registers {block root step tolerance} {
+  set mean  [mean_arrival [domain_registers $block $root] CLK]
+  set ports [port_registers $block $root]
+  set hung  0
+  foreach instance [$block getInsts] {
+    if {![string match SDF* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$instance findITerm CLK]
+    set net       [$clock_pin getNet]
+    if {$net eq "NULL" || [leaf_root $net] ne $root} {
+      continue
+    }
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+          && ![regexp {_clock_(buffer|driver)$} [$load getName]]} {
+        set trunk 1
+      }
+    }
+    set arrival [pin_arrival $instance CLK]
+    if {$arrival eq ""} {
+      continue
+    }
+    set early [expr {$mean - $arrival}]
+    set count [expr {$early > 0 ? int($early / $step + 0.25) : 0}]
+    if {$trunk} {
+      set count [expr {max($count, 1)}]
+    } elseif {$instance ni $ports || $early <= $tolerance} {
+      continue
+    }
+    lassign [$instance getLocation] x y
+    set base [string map {/ _ [ _ ] _ $ _} [$instance getName]]
+    for {set index 0} {$index < $count} {incr index} {
+      set name "${base}_clock_delay_[incr ::clock_delay_count]"
+      insert_buffer -buffer_cell [$::clock_delay_master getName] -load_pins [pin_object $clock_pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+      [$clock_pin getNet] setSigType CLOCK
+    }
+    incr hung
+    utl::info FLW 977 "clock_trim: [$instance getName] on [$net getName] at [format %+.0f [expr {-$early}]] ps from the mean, $count delay buffers"
+  }
+  return $hung
+}

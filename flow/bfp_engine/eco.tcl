@@ -1,20 +1,18 @@
 # ============================================================================
-# eco.tcl : timing repair and partial reroute of the routed engine
+# eco.tcl : timing repair and reroute of the routed engine
 # ============================================================================
 
-# The stage runs as separate sessions (ECO_STEP): repair, route, access
-# (only after DRT-1231) and release. Each reads the previous database.
+# The stage runs as separate sessions (ECO_STEP): repair, route and
+# finish. Each reads the database that the one before wrote.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step $::env(ECO_STEP)
 set databases {
-  repair  {5_2_route.odb      5_4_eco_repair.odb}
-  access  {5_4_eco_repair.odb 5_4_eco_repair.odb}
-  route   {5_4_eco_repair.odb 5_4_eco_route.odb}
-  release {5_4_eco_route.odb  5_4_eco.odb}
+  repair {5_2_route.odb      5_4_eco_repair.odb}
+  route  {5_4_eco_repair.odb 5_4_eco_route.odb}
+  finish {5_4_eco_route.odb  5_4_eco.odb}
 }
 lassign [dict get $databases $step] input output
-set held_file $::env(RESULTS_DIR)/5_4_eco_held.txt
 
 load_design $input 5_1_grt.sdc
 set ::clock_tree_built 1
@@ -58,15 +56,6 @@ proc routed_parasitics {spef} {
   with_output_to_variable listing {report_parasitic_annotation}
   regexp {Found (\d+) unannotated drivers} $listing -> floating
   return "routed extraction, every driver with wires annotated ($floating drivers without wires)"
-}
-
-proc find_iterm {block pin} {
-  set divider  [string last / $pin]
-  set instance [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
-  if {$divider < 0 || $instance eq "NULL"} {
-    return NULL
-  }
-  return [$instance findITerm [string range $pin [expr {$divider + 1}] end]]
 }
 
 # Worst slack of each kind at each corner: setup in the functional view,
@@ -134,160 +123,12 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# A routed net's shapes, each {kind object x y layer x1 y1 x2 y2}: a wire
-# with its layer, or a via with its origin and bottom layer
-proc wire_shapes {wire} {
-  set paths  [odb::new_dbWirePathItr]
-  set path   [odb::new_dbWirePath]
-  set pshape [odb::new_dbWirePathShape]
-  set shapes {}
-  odb::dbWirePathItr_begin $paths $wire
-  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-    while {[odb::dbWirePathItr_getNextShape $paths $pshape]} {
-      set shape [odb::dbWirePathShape_shape_get $pshape]
-      set box [list [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
-                 [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]]
-      if {[odb::dbShape_isVia $shape]} {
-        set point [odb::dbWirePathShape_point_get $pshape]
-        set via [odb::dbShape_getTechVia $shape]
-        if {$via eq "NULL"} {
-          set via [odb::dbShape_getVia $shape]
-        }
-        lappend shapes [list via $via [$point getX] [$point getY] [[$via getBottomLayer] getName] {*}$box]
-      } else {
-        lappend shapes [list wire [odb::dbShape_getTechLayer $shape] 0 0 \
-                          [[odb::dbShape_getTechLayer $shape] getName] {*}$box]
-      }
-    }
-  }
-  return $shapes
-}
-
 # A cell's master, and its footprint and place, in which the master's
 # threshold voltage suffix is left out
 proc cell_place {instance} {
   set master [[$instance getMaster] getName]
   regsub {_(SL|L|R)$} $master {} footprint
   return [list $master $footprint {*}[$instance getLocation] [$instance getOrient]]
-}
-
-# Pin areas of new and moved cells, binned on a 2 um grid
-set bin_size [expr {2 * [$block getDbUnitsPerMicron]}]
-
-proc pin_areas {instances bloat} {
-  set areas [dict create]
-  foreach instance $instances {
-    foreach iterm [$instance getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach shape [pin_shapes $iterm] {
-        lassign $shape layer x1 y1 x2 y2
-        set box [list [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
-        foreach cell [bins {*}$box] {
-          dict lappend areas $cell $box
-        }
-      }
-    }
-  }
-  return $areas
-}
-
-proc bins {x1 y1 x2 y2} {
-  set cells {}
-  for {set x [expr {$x1 / $::bin_size}]} {$x <= $x2 / $::bin_size} {incr x} {
-    for {set y [expr {$y1 / $::bin_size}]} {$y <= $y2 / $::bin_size} {incr y} {
-      lappend cells $x,$y
-    }
-  }
-  return $cells
-}
-
-proc crosses {shapes areas} {
-  foreach shape $shapes {
-    lassign $shape kind object x y layer x1 y1 x2 y2
-    if {$layer ni {M1 M2 M3}} {
-      continue
-    }
-    foreach cell [bins $x1 $y1 $x2 $y2] {
-      if {![dict exists $areas $cell]} {
-        continue
-      }
-      foreach box [dict get $areas $cell] {
-        lassign $box a1 b1 a2 b2
-        if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# A held net is a special net with its own shapes and without its guides,
-# so that the router routes only the nets that lost their wires. The
-# router reads routed wires back with false segments (check_drc on
-# engine-route-2: 10,000 shorts in a 40 um by 30 um box), and with its
-# guides a routed net is taken up again (825,154 marks at 30% of the first
-# pass). Nets of a non-default rule are held too: left out, the tiles'
-# clock nets were read back falsely (8,730 marks). The regular wires stay.
-proc hold_net {net shapes} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape kind object x y layer x1 y1 x2 y2
-    if {$kind eq "via"} {
-      odb::dbSBox_create $swire $object $x $y STRIPE
-    } else {
-      odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 STRIPE
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-                      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  $net setSpecial
-  return $guides
-}
-
-proc release_net {net guides} {
-  set tech [ord::get_db_tech]
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  foreach fields $guides {
-    lassign $fields layer via_layer x1 y1 x2 y2 congested jumper connected
-    set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-                 [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-}
-
-# Held nets, with their wire entries and guides, one line a net
-proc read_held {} {
-  set held [dict create]
-  set file [open $::held_file]
-  while {[gets $file line] >= 0} {
-    lassign $line name entries guides
-    dict set held $name [list $entries $guides]
-  }
-  close $file
-  return $held
-}
-
-proc write_held {held} {
-  set file [open $::held_file w]
-  dict for {name fields} $held {
-    puts $file [list $name {*}$fields]
-  }
-  close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -314,12 +155,17 @@ if {$step eq "repair"} {
   est::set_parasitics_src placement
   global_route -start_incremental
 
+  # Far tile inputs
+  source $::env(ENGINE_DIR)/clock_tree.tcl
+  source $::env(ENGINE_DIR)/clock_trim.tcl
+  source $::env(ENGINE_DIR)/spine.tcl
+  set inputs [llength [buffer_tile_inputs $block]]
+  note "inputs     $inputs far tile inputs given a buffer at the spine's edge"
+
   # Slew and capacitance. Without a margin the repair judged the long nets
   # of 35 placement buffers and launch cells on its own estimate and left
-  # them at up to 352 ps at SS. The flow's 30% then resized 637 cells and
-  # added 250 buffers on engine-route-3, so that 5,690 nets lost their
-  # wires, where 10% moved 278 cells and 2,186 nets.
-  repair_design -verbose -slew_margin 10 -cap_margin $::env(CAP_MARGIN)
+  # them at up to 352 ps at SS, so the flow's margin is kept.
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   note [slack_line slew]
 
   # Setup in the functional view, by sizing first. The flow's view also
@@ -336,7 +182,7 @@ if {$step eq "repair"} {
 
   # Hold in the flow's view, with the HB delay cells as in the tree stage
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 3
 
   # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the
   # pin, where setup at SS has room for it, in up to three rounds, since a
@@ -361,6 +207,13 @@ if {$step eq "repair"} {
     }
   }
   note "[slack_line hold], $mended pins given a delay cell"
+
+  # Clock pins of registers on trunk nets. This comes after repair, since
+  # a changed tree net is then timed on its placement estimate: with the
+  # edits ahead of repair, the SRAMs behind the changed upper nets read
+  # 57 ps of hold miss at FF that their routed wires don't give.
+  set hung [hang_trunk_registers $block clk $::env(CLOCK_DELAY_STEP) 25.0]
+  note "clock      $hung registers given delay buffers of their own"
 
   # New and resized cells are legalized; every other cell is held in place.
   set locked {}
@@ -405,101 +258,48 @@ if {$step eq "repair"} {
   }
   set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 
-  # Nets whose pins changed or moved lose their wires.
+  # Every routed net loses its wires and keeps its guides, and the route
+  # session routes the whole die again. Routing only the changed nets,
+  # with the others held as special nets, ended at 10 marks on
+  # engine-route-3 and the router then stopped (DRT-0300, malloc) before
+  # it returned.
   set nets_after [net_signatures $block]
-  set rerouted 0
+  set changed_nets 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+      incr changed_nets
+    }
+  }
+  # The changed nets are routed globally first. With every wire taken off
+  # ahead of it, the incremental router took every net up again and was
+  # stopped after 40 minutes.
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
-    incr rerouted
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # Every other routed net is held, except those whose wires on M1 to M3
-  # cross a pin of a new or moved cell. In engine-eco-3, which held them,
-  # 30 of the 40 marks left were a new net meeting such a held wire, which
-  # can't give way. They lose their wires instead and are routed again.
-  set areas [pin_areas $changed [expr {[$block getDbUnitsPerMicron] / 10}]]
-  set held [dict create]
-  set crossing 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set shapes [wire_shapes $wire]
-    if {[crosses $shapes $areas]} {
-      odb::dbWire_destroy $wire
-      incr crossing
-      continue
-    }
-    set guides [hold_net $net $shapes]
-    dict set held [$net getName] [list [$wire length] $guides]
-  }
-  write_held $held
   note "cells      $added added, $resized resized ($threshold in threshold voltage only),\
     $removed removed, [llength $changed] placed anew"
-  note "nets       $rerouted changed and $crossing crossing their pins lose their wires,\
-    [dict size $held] held"
-}
-
-# ----------------------------------------------------------------------------
-# Access session
-# ----------------------------------------------------------------------------
-
-# The router can stop on a pin without access point (DRT-1231) of a net
-# that was not touched. That net is released and loses its wires too, and
-# the route session runs again.
-if {$step eq "access"} {
-  set log [open $::env(LOG_DIR)/5_4_eco_route.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$pins eq ""} {
-    stop 886 "no DRT-1231 pin in the route session's log"
-  }
-  set held [read_held]
-  foreach {line pin} $pins {
-    set iterm [find_iterm $block $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      stop 887 "DRT-1231 pin $pin not found"
-    }
-    set net  [$iterm getNet]
-    set name [$net getName]
-    if {[dict exists $held $name]} {
-      release_net $net [lindex [dict get $held $name] 1]
-      dict unset held $name
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    note "access     DRT-1231 at $pin, $name loses its wires"
-  }
-  write_held $held
+  note "nets       $changed_nets changed, $unrouted lose their wires"
 }
 
 # ----------------------------------------------------------------------------
 # Route session
 # ----------------------------------------------------------------------------
 
-# The database is written as the router leaves it. Releasing the held nets
-# in this session stopped it (malloc_consolidate, signal 6), so that is
-# left to a session of its own.
 if {$step eq "route"} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
                     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-  # Routing ends after iteration 4. In engine-eco-3 the count had held at
-  # 40 from iteration 3, and a later iteration of stubborn tiles took the
-  # session from 16 GB to 31 GB, where the kernel stopped it.
-  lappend route_args -droute_end_iter 4
 
   set start [clock seconds]
   detailed_route {*}$route_args
@@ -508,31 +308,13 @@ if {$step eq "route"} {
 }
 
 # ----------------------------------------------------------------------------
-# Release session
+# Finish session
 # ----------------------------------------------------------------------------
 
-if {$step eq "release"} {
-  set held [read_held]
-  set changed 0
-  dict for {name fields} $held {
-    lassign $fields entries guides
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getWire] eq "NULL"} {
-      stop 888 "held net $name lost"
-    }
-    release_net $net $guides
-    if {[[$net getWire] length] != $entries} {
-      incr changed
-    }
-  }
-  if {$changed} {
-    stop 883 "$changed held nets changed their wires"
-  }
+if {$step eq "finish"} {
   if {![design_is_routed]} {
     stop 880 "nets are left unrouted"
   }
-  note "routing    [dict size $held] held nets released unchanged"
-
   note "parasitics [routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef]"
   note [slack_line after]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# engine.mk : engine flow up to detailed placement, and the floorplan check
+# engine.mk : engine flow to GDS, ECO and floorplan check
 # ============================================================================
 
 ENGINE_CONFIG   := $(CURDIR)/flow/bfp_engine/config.mk
@@ -49,29 +49,26 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/2_floorplan.odb
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb
-	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+$(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt do-5_2_route
 
-# ECO on the routed extraction (eco.tcl), from the detailed route's
-# 5_2_route.odb to 5_4_eco.odb, which has its fillers. It is not yet a
-# stage of engine-final. Each step is a session of its own. A route
-# session that stops on a pin without access point (DRT-1231) is followed
-# by an access session and runs again, twice at most.
+# ECO on the routed extraction (eco.tcl): repair, a detailed route of the
+# whole die on the repaired database, and the fillers. Each step is a
+# session of its own, and its database stands in for the stock fill step's.
 ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
 
 .PHONY: engine-eco
 engine-eco: $(ENGINE_RESULTS)/5_4_eco.odb
-$(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_route.odb $(CURDIR)/flow/bfp_engine/eco.tcl
+$(ENGINE_RESULTS)/5_4_eco.odb: $(ENGINE_RESULTS)/5_2_route.odb $(CURDIR)/flow/bfp_engine/eco.tcl
 	mkdir -p $(ENGINE_OUT)
-	ECO_STEP=repair $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_repair
-	for attempt in 1 2 3; do \
-	  ECO_STEP=route $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route && break; \
-	  test $$attempt -lt 3 || exit 1; \
-	  grep -q DRT-1231 $(ENGINE_WORK)/logs/asap7/bfp_engine/$(ENGINE_VARIANT)/5_4_eco_route.log || exit 1; \
-	  ECO_STEP=access $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_access || exit 1; \
+	for step in repair route finish; do \
+	  ECO_STEP=$$step $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step || exit 1; \
 	done
-	ECO_STEP=release $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_release
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_RESULTS)/5_route.sdc
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
