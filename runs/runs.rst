@@ -50,6 +50,8 @@ engine-grt-7    global route n/a       n/a       0            n/a       n/a
 engine-grt-8    global route -76.9 ps  +8.4 ps   0            n/a       n/a
 engine-drt-5    detailed     n/a       n/a       0 (router)   n/a       n/a
 engine-route-4  GDS          -84.0 ps  -1.1 ps   0 (router)   n/a       n/a
+engine-eco-6    ECO repair   -46.8 ps  +1.8 ps   n/a          n/a       n/a
+engine-drt-6    detailed     n/a       n/a       6,785        n/a       n/a
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -101,6 +103,11 @@ engine-grt-8 skips that repair, and its figures were read in a session of
 its own on the written database, in the flow's view. engine-drt-5 is its
 detailed route and engine-route-4 the GDS, with the figures of a partial
 sign-off run (slack, clocks, electrical and routing only).
+engine-eco-6 is the ECO stage's repair on a copy of engine-route-4, read
+on its routed extraction with the changed nets on their placement
+estimate, and engine-drt-6 its detailed route of the whole die, stopped
+before it ended, with the router's violations after its last whole
+iteration (engine_route.rst, section 16).
 
 2 Records
 =========

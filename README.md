@@ -33,7 +33,9 @@ runs/engine_route.rst, section 15). Its partial sign-off run (slack,
 clocks, electrical and routing) gives hold -1.1 ps at FF, port-register
 skew 77.3 ps with 4 of 693 registers over, and routing clean, but setup
 -84.0 ps at SS and 1,103 pins, most of them the tiles' operand-bus
-inputs, over the transition limit.
+inputs, over the transition limit. The ECO stage's repair on
+engine-route-4 clears most of those misses, but its detailed route has
+not yet converged (runs/engine_route.rst, section 16).
 
 ## Targets and results
 
@@ -75,15 +77,20 @@ Open, in signoff/pending or below:
 - The engine's sign-off misses (slack, electrical, clocks) on
   engine-route-3, and flat timing across both levels (setup -233.9 ps at
   SS, hold -29.9 ps at FF on engine-route-3 with tile-route-3).
-- The operand bus into the tiles under the transition limit, the load
-  unit's input budget after the clock trim, and the single ungated port
-  registers that the trim leaves (runs/engine_route.rst, sections 15.4
-  and 16).
-- The ECO stage (`make engine-eco`) repairs on the routed extraction and
-  reached the targets on engine-route-3 before routing, but the router
-  crashes after its last pass while nets are held, so the stage is not
-  part of `engine-final` (runs/engine_route.rst, section 12). The flow's
-  final report reads the routed extraction in full.
+- The ECO stage (`make engine-eco`) repairs on the routed extraction,
+  buffers the far tile inputs at the spine's edge, gives the registers on
+  upper tree nets and the early port registers delay buffers of their
+  own, and then routes the whole die again from the guides. On
+  engine-route-4 its repair took the pins over the transition limit from
+  1,104 to 19, setup from -79.6 to -46.8 ps and hold from -1.1 to +1.8 ps
+  on its estimate (engine-eco-6), but the input buffers crowd into the
+  gaps between the SRAM banks, and the detailed route did not converge
+  within the session (engine-drt-6). The stage is therefore not part of
+  `engine-final` (runs/engine_route.rst, section 16). The flow's final
+  report reads the routed extraction in full.
+- The result path's gate enables from `st_ready`, which miss setup by
+  46.8 ps after the ECO's repair, and the upper tiles' clock-pin slew
+  (runs/engine_route.rst, section 17).
 - The hand-off views of engine-route-3 and tile-route-3 (handoff-3) carry
   the engine's sign-off misses, and release 1.0 waits for a signed-off
   engine.
