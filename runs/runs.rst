@@ -144,3 +144,9 @@ clock trim) ``.ci/run`` passed on a clean clone with an empty HOME in
 On commit fca7561 (the records of the sixth build, with the ECO stage's
 sessions) it passed again in 26.8 minutes, beside the engine's detailed
 route.
+
+On commit d856a86 (the ECO stage reworked) ``.ci/run`` passed on a clean
+clone with an empty HOME in 23.1 minutes, and on commit f4508f5 (the
+stage taken out of ``engine-final``) in 24.3 minutes, both beside the
+ECO's detailed route. The commits after f4508f5 change only records and
+signoff/pending.
