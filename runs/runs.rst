@@ -147,6 +147,6 @@ route.
 
 On commit d856a86 (the ECO stage reworked) ``.ci/run`` passed on a clean
 clone with an empty HOME in 23.1 minutes, and on commit f4508f5 (the
-stage taken out of ``engine-final``) in 24.3 minutes, both beside the
-ECO's detailed route. The commits after f4508f5 change only records and
+stage taken out of ``engine-final``) in 24.3 minutes, the first beside
+the ECO's detailed route. The commits after f4508f5 change only records and
 signoff/pending.
