@@ -232,6 +232,36 @@ proc clock_macro_pin {buffer} {
   return NULL
 }
 
+# The half of a leaf's registers farthest from its driver moves to a clone
+# of the driver, beside it on the same input; returns the clone's name.
+proc split_leaf {block instance registers} {
+  lassign [$instance getLocation] x y
+  set ranked {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set name  "[$instance getName]_split"
+  for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
+    set name "[$instance getName]_split$index"
+  }
+  set master [$instance getMaster]
+  set clone [odb::dbInst_create $block $master $name]
+  set net   [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$instance findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach entry $far {
+    lassign $entry distance iterm
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $name
+}
+
 # Slow leaves
 # A leaf net whose registers see more clock slew than the limit gets a
 # second driver, beside the first on the same input, for the half of its
@@ -269,28 +299,10 @@ proc split_slow_leaves {block limit} {
     if {[llength $registers] < 2 || $worst <= $limit} {
       continue
     }
-    lassign [$instance getLocation] x y
-    set ranked {}
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      lappend ranked [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
-    }
-    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-    set name  "[$instance getName]_split"
-    set clone [odb::dbInst_create $block $master $name]
-    set net   [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$clone findITerm A] connect [[$instance findITerm A] getNet]
-    [$clone findITerm Y] connect $net
-    foreach entry $far {
-      lassign $entry distance iterm
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
+    set name [split_leaf $block $instance $registers]
+    set far  [expr {[llength $registers] / 2}]
     incr split
-    utl::info FLW 962 "clock_trim: [$output getName] at [format %.0f $worst] ps of clock slew, [llength $far] of [llength $registers] registers moved to $name"
+    utl::info FLW 962 "clock_trim: [$output getName] at [format %.0f $worst] ps of clock slew, $far of [llength $registers] registers moved to $name"
   }
   return $split
 }
@@ -389,4 +401,64 @@ proc lift_gate_delay {gate} {
   $clock_pin connect $net
   utl::info FLW 979 "clock_trim: [$gate getName] takes its [llength $chain] delay buffers in front of its clock pin"
   return [llength $chain]
+}
+
+
+# Slow and late leaves on the routed database
+# On engine-eco-8, 16 clock pins were over the clock slew limit at TT
+# (60 ps): leaves that split_slow_leaves had split already, or whose net
+# also clocked a delay buffer. The load unit's row registers on the upper
+# gate clones lay up to 52 ps after the mean at FF, over the port-register
+# bar of 46.9 ps; their leaf nets ran about 100 um on M2 and M3 to 16
+# registers each, where the level above them took 80 um on M4 and M5. A
+# leaf whose registers see more clock slew than limit, or which clocks a
+# port register of the root's clock more than tolerance after that
+# clock's mean, is split as above; other loads on it stay with the first
+# driver.
+proc split_clock_leaves {block root limit tolerance} {
+  set mean  [mean_arrival [domain_registers $block $root] CLK]
+  set ports [dict create]
+  foreach instance [port_registers $block $root] {
+    dict set ports [$instance getName] 1
+  }
+  set split 0
+  foreach instance [$block getInsts] {
+    if {![string match BUF* [[$instance getMaster] getName]]
+        || [regexp {_clock_(delay|buffer|driver)} [$instance getName]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set slew 0.0
+    set late -1e9
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match SDF* [[$load getMaster] getName]]} {
+        continue
+      }
+      lappend registers $iterm
+      set pin [get_pins "[$load getName]/CLK"]
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value]} {
+        set slew [expr {max($slew, $value)}]
+      }
+      if {[dict exists $ports [$load getName]]} {
+        set arrival [pin_arrival $load CLK]
+        if {$arrival ne ""} {
+          set late [expr {max($late, $arrival - $mean)}]
+        }
+      }
+    }
+    if {[llength $registers] < 4 || ($slew <= $limit && $late <= $tolerance)} {
+      continue
+    }
+    set name [split_leaf $block $instance $registers]
+    incr split
+    utl::info FLW 938 "clock_trim: [$output getName] at [format %.0f $slew] ps of clock slew and\
+      [expr {$late > -1e8 ? [format %+.0f $late] : "no port register"}] ps from the mean, [expr {[llength $registers] / 2}] of [llength $registers] registers moved to $name"
+  }
+  return $split
 }

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # The stage runs as separate sessions (ECO_STEP): repair, route and
-# finish. Each reads the database that the one before wrote.
+# finish, then touch, reroute and refinish. Each reads the database that
+# the one before wrote. The second round mends the first's routed
+# database on its extraction and routes the die again.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step $::env(ECO_STEP)
@@ -11,6 +13,9 @@ set databases {
   repair {5_2_route.odb      5_4_eco_repair.odb}
   route  {5_4_eco_repair.odb 5_4_eco_route.odb}
   finish {5_4_eco_route.odb  5_4_eco.odb}
+  touch    {5_4_eco.odb         5_5_touch_edit.odb}
+  reroute  {5_5_touch_edit.odb  5_5_touch_route.odb}
+  refinish {5_5_touch_route.odb 5_5_touch.odb}
 }
 lassign [dict get $databases $step] input output
 
@@ -92,6 +97,19 @@ proc report_ends {delay corner {pin ""}} {
   return $ends
 }
 
+# Place for a cell in front of a load pin: the pin itself where the load
+# is a macro, whose origin lies up to 60 um from its pins. On engine-eco-8
+# the delay cells were put at the SRAMs' origins, and 62 of them drove
+# their pins over the transition limit (one over the capacitance limit).
+proc load_place {iterm} {
+  set instance [$iterm getInst]
+  if {![[$instance getMaster] isBlock]} {
+    return [$instance getLocation]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the
 # pin, where setup at SS has room for it, in up to three rounds, since a
 # cell on one load can speed up the other loads of its net. The endpoints
@@ -107,7 +125,7 @@ proc mend_hold {count} {
       }
     }
     foreach {pin instance} $short {
-      lassign [$instance getLocation] x y
+      lassign [load_place [sta::sta_to_db_pin [get_pins $pin]]] x y
       insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_$count -net_name eco_hold_net_$count
@@ -156,6 +174,145 @@ proc cell_place {instance} {
   return [list $master $footprint {*}[$instance getLocation] [$instance getOrient]]
 }
 
+# New cells, and those in moved, get room; new and changed cells are
+# legalized, and every other cell is held in place. Returns the number of
+# cells given room and the number of cells placed anew.
+proc legalize_changes {block cells_before moved} {
+  set new_cells $moved
+  foreach instance [$block getInsts] {
+    if {![dict exists $cells_before [$instance getName]]
+        && ![string match *_clock_delay_* [$instance getName]]} {
+      lappend new_cells $instance
+    }
+  }
+  set spread [spread_new_cells $block $new_cells 12]
+  set locked {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $cells_before $name]
+        && [lrange [dict get $cells_before $name] 1 end] eq [lrange [cell_place $instance] 1 end]
+        && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement
+  set placed 0
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $cells_before $name]
+        || [lrange [dict get $cells_before $name] 1 end] ne [lrange [cell_place $instance] 1 end]} {
+      incr placed
+    }
+  }
+  return [list $spread $placed]
+}
+
+# Cells added, resized (of them, in threshold voltage only) and removed,
+# and the nets whose pins changed. A change of threshold voltage alone
+# keeps every pin in place.
+proc changes_since {block cells_before nets_before} {
+  set added     0
+  set resized   0
+  set threshold 0
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      continue
+    }
+    set before [dict get $cells_before $name]
+    set now    [cell_place $instance]
+    if {[lindex $before 0] ne [lindex $now 0]} {
+      incr resized
+      if {[lrange $before 1 end] eq [lrange $now 1 end]} {
+        incr threshold
+      }
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+  set nets_after [net_signatures $block]
+  set changed_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+      lappend changed_nets $net
+    }
+  }
+  return [list [list $added $resized $threshold $removed] $changed_nets]
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach instance [$block getInsts] {
+    dict set places [$instance getName] [cell_place $instance]
+  }
+  return $places
+}
+
+# The detailed router's arguments, for both route sessions
+proc route_args {drc_report} {
+  set route_args [list -output_drc $drc_report \
+                    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  return $route_args
+}
+
+# Global route of the nets without wires, the others' wires held
+proc route_globally {} {
+  # M6 and M7 keep their full capacity: M6 is the one horizontal layer over
+  # a tile, where no cell or pin stands, so the detailed router needs no
+  # share held back there, and the far tile inputs then cross the inner
+  # tiles on it. A region adjustment that kept the platform's quarter over
+  # the spine underflowed the router's capacities (GRT-0113, GRT-0114) and
+  # was dropped.
+  foreach layer {M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  set access {}
+  append_env_var access dbProcessNode -db_process_node 1
+  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+# Every signal net loses its wires; returns how many had them
+proc unroute_all {block} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# The ten worst endpoints of each kind
+proc note_worst_ends {} {
+  foreach {kind delay corner} {setup max slow hold min fast hold min slow} {
+    if {$kind eq "setup"} {
+      set_case_analysis 0 [get_ports scan_en]
+      set ends [lrange [report_ends $delay $corner] 0 9]
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set ends [lrange [report_ends $delay $corner] 0 9]
+    }
+    note "           worst $kind ends at $corner: [join $ends { }]"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair session
 # ----------------------------------------------------------------------------
@@ -172,10 +329,7 @@ if {$step eq "repair"} {
   note [slack_line before]
 
   set nets_before  [net_signatures $block]
-  set cells_before [dict create]
-  foreach instance [$block getInsts] {
-    dict set cells_before [$instance getName] [cell_place $instance]
-  }
+  set cells_before [cell_places $block]
 
   # Drivers of the far tile inputs are sized up. Most were BUFx2 placement
   # buffers, sized on the placement estimate, and on engine-eco-7 their
@@ -270,67 +424,11 @@ if {$step eq "repair"} {
   note "[slack_line clock], [llength $lifted] gates with their delay in front,\
     $hung registers given delay buffers of their own, $mended_clock pins given a delay cell"
 
-  # New cells get room, and new and resized cells are legalized; every
-  # other cell is held in place.
-  set new_cells {}
-  foreach instance [$block getInsts] {
-    if {![dict exists $cells_before [$instance getName]]
-        && ![string match *_clock_delay_* [$instance getName]]} {
-      lappend new_cells $instance
-    }
-  }
-  set spread [spread_new_cells $block $new_cells 12]
-  set locked {}
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {[dict exists $cells_before $name]
-        && [lrange [dict get $cells_before $name] 1 end] eq [lrange [cell_place $instance] 1 end]
-        && [$instance getPlacementStatus] eq "PLACED"} {
-      $instance setPlacementStatus LOCKED
-      lappend locked $instance
-    }
-  }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  foreach instance $locked {
-    $instance setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Cells added, resized or moved. A change of threshold voltage alone
-  # keeps every pin in place.
-  set added     0
-  set resized   0
-  set threshold 0
-  set changed   {}
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    set now  [cell_place $instance]
-    if {![dict exists $cells_before $name]} {
-      incr added
-      lappend changed $instance
-      continue
-    }
-    set before [dict get $cells_before $name]
-    if {[lindex $before 0] ne [lindex $now 0]} {
-      incr resized
-    }
-    if {[lrange $before 1 end] ne [lrange $now 1 end]} {
-      lappend changed $instance
-    } elseif {[lindex $before 0] ne [lindex $now 0]} {
-      incr threshold
-    }
-  }
-  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-  set nets_after [net_signatures $block]
-  set changed_nets {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
-      lappend changed_nets $net
-    }
-  }
+  lassign [legalize_changes $block $cells_before {}] spread placed
+  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
+  lassign $counts added resized threshold removed
   note "cells      $added added ($spread given room elsewhere), $resized resized\
-    ($threshold in threshold voltage only), $removed removed, [llength $changed] placed anew"
+    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
 
   # The changed nets and the far tile inputs are routed globally again; the
   # router takes up only nets without wires, so theirs go first. Every
@@ -344,67 +442,240 @@ if {$step eq "repair"} {
     }
   }
 
-  # M6 and M7 keep their full capacity: M6 is the one horizontal layer over
-  # a tile, where no cell or pin stands, so the detailed router needs no
-  # share held back there, and the far tile inputs then cross the inner
-  # tiles on it. A region adjustment that kept the platform's quarter over
-  # the spine underflowed the router's capacities (GRT-0113, GRT-0114) and
-  # was dropped.
-  foreach layer {M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.0
-  }
-  set access {}
-  append_env_var access dbProcessNode -db_process_node 1
-  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
+  route_globally
   est::set_parasitics_src global_routing
   estimate_parasitics -global_routing
   note "[slack_line routes] on the global routes, far input nets\
     [far_route_length $block $far_nets]"
-  foreach {kind delay corner} {setup max slow hold min fast hold min slow} {
-    if {$kind eq "setup"} {
-      set_case_analysis 0 [get_ports scan_en]
-      set ends [lrange [report_ends $delay $corner] 0 9]
-      unset_case_analysis [get_ports scan_en]
-    } else {
-      set ends [lrange [report_ends $delay $corner] 0 9]
-    }
-    note "           worst $kind ends at $corner: [join $ends { }]"
-  }
+  note_worst_ends
 
   # Every net then loses its wires, and the route session routes the whole
   # die again from the guides. Routing only the changed nets, with the
   # others held as special nets, ended at 10 marks on engine-route-3 and
   # the router then stopped (DRT-0300, malloc) before it returned.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
+  note "nets       [llength $changed_nets] changed, [unroute_all $block] more lose their wires"
+}
+
+# ----------------------------------------------------------------------------
+# Touch session
+# ----------------------------------------------------------------------------
+
+# Delay cells, slowest first. A delay cell on a path that misses setup at
+# SS steps down this list while the hold slack through it at FF stays over
+# the margin.
+set hold_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+                 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# A path report as text. with_output_to_variable returned nothing for a
+# full report and for one through given pins here, so the report goes
+# through a file.
+proc report_to_text {args} {
+  set file $::env(RESULTS_DIR)/eco_paths.rpt
+  report_checks {*}$args > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Worst slack of the paths through any of the pins (pin objects)
+proc through_slack {delay corner pins} {
+  set listing [report_to_text -path_delay $delay -scenes $corner -through $pins -format end]
+  set worst ""
+  foreach line [split $listing "\n"] {
+    if {[regexp {^(\S+)(?: \([^)]*\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> name slack]} {
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
     }
   }
-  note "nets       [llength $changed_nets] changed, $unrouted more lose their wires"
+  return $worst
+}
+
+# Delay cells of hold repair on the worst setup path to a pin at SS
+proc path_delay_cells {pin} {
+  set listing [report_to_text -path_delay max -scenes slow -to [get_pins $pin] -format full]
+  set cells {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {[v^] (\S+)/Y \((\S+)\)} $line -> name master]
+        && [regexp {^(eco_)?hold_?\d+$} [file tail $name]] && $master in $::hold_ladder} {
+      lappend cells $name
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Setup against hold. Hold repair in the tree and repair stages worked on
+# estimates and a flow reference register, and its delay cells took paths
+# that miss setup at SS on engine-eco-8: ld_data[1] reached
+# u_load_unit/rows_high[0] through an HB4xp67 (137 ps) and a BUFx2 (89 ps)
+# and missed by 51.7 ps, while its hold slack at FF through them was 42
+# and 64 ps. Each delay cell on a failing path steps to a faster one while
+# the hold slack through it at FF stays at the margin or more and the
+# endpoint still misses.
+# Both are timed in the functional view (scan_en low), since a change of
+# case analysis times the whole die again; hold repair afterwards works in
+# the flow's view.
+proc trade_hold_for_setup {margin hold_margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  set ends [report_ends max slow]
+  set swapped 0
+  foreach {pin slack} $ends {
+    set cells [path_delay_cells $pin]
+    utl::info FLW 931 "eco: $pin at $slack ps, delay cells on its path: [llength $cells]"
+    foreach name $cells {
+      set instance [get_cells $name]
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]] {
+        if {[get_property $load direction] eq "input"} {
+          lappend loads $load
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      while 1 {
+        set setup [lindex [report_ends max slow $pin] 1]
+        set master [get_property $instance ref_name]
+        set index  [lsearch -exact $::hold_ladder $master]
+        if {$setup eq "" || $setup >= $margin || $index < 0 || $index == [llength $::hold_ladder] - 1} {
+          break
+        }
+        replace_cell $instance [lindex $::hold_ladder [expr {$index + 1}]]
+        set hold [through_slack min fast $loads]
+        if {$hold eq "" || $hold < $hold_margin} {
+          replace_cell $instance $master
+          utl::info FLW 930 "eco: $name stays $master, setup at $pin $setup ps,\
+            hold through it with [lindex $::hold_ladder [expr {$index + 1}]] '$hold' ps"
+          break
+        }
+        incr swapped
+        utl::info FLW 937 "eco: $name from $master to [get_property $instance ref_name],\
+          setup at $pin [format %.1f $setup] ps, hold through it [format %.1f $hold] ps"
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $swapped
+}
+
+# Delay cells in front of a macro pin stand at the pin (load_place). The
+# repair stage of engine-eco-8 put 62 of them at the SRAMs' origins.
+proc move_delay_cells {block distance} {
+  set moved {}
+  foreach instance [$block getInsts] {
+    if {![regexp {^(eco_)?hold_?\d+$} [file tail [$instance getName]]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    set loads  [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [load_place [lindex $loads 0]] x y
+    lassign [$instance getLocation] cell_x cell_y
+    if {abs($x - $cell_x) + abs($y - $cell_y) > [ord::microns_to_dbu $distance]} {
+      $instance setLocation {*}[nearest_row_place $block [$instance getMaster] $x $y]
+      lappend moved $instance
+    }
+  }
+  return $moved
+}
+
+if {$step eq "touch"} {
+  source $::env(ENGINE_DIR)/clock_tree.tcl
+  source $::env(ENGINE_DIR)/clock_trim.tcl
+  source $::env(ENGINE_DIR)/spine.tcl
+
+  remove_fillers
+  set nets_before  [net_signatures $block]
+  set cells_before [cell_places $block]
+
+  # Delay cells at macro pins move there first, and their nets lose their
+  # wires before the extraction, so that they are timed on their placement
+  # estimate and every other net on its routed wires.
+  set moved [move_delay_cells $block 10.0]
+  foreach instance $moved {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set spef $::env(RESULTS_DIR)/5_5_touch_before.spef
+  estimate_parasitics -placement
+  note "parasitics [routed_parasitics $spef]"
+  note "[slack_line before], [llength $moved] delay cells moved to their macro pin"
+  note_worst_ends
+
+  # Leaves over the clock slew limit at TT (60 ps), taken at the slow
+  # corner as in the tree stage, and leaves of port registers more than
+  # 30 ps after the mean at SS (the bar is 46.9 ps at every corner, and the
+  # late registers lay 6 ps further out at FF)
+  set split [split_clock_leaves $block clk $::env(CLOCK_LEAF_SLEW) 30.0]
+
+  # Setup against hold
+  set traded [trade_hold_for_setup $::env(SETUP_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 5}]]
+
+  # These edits were made outside the resizer, which then refuses to work
+  # (EST-0104) until the parasitics are estimated again. The old extraction
+  # annotates the split leaves' drivers only in part (FLW-0884), so the
+  # edited nets lose their wires and the die is extracted again.
+  lassign [changes_since $block $cells_before $nets_before] counts edited
+  foreach net $edited {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  estimate_parasitics -placement
+  note "parasitics [routed_parasitics $::env(RESULTS_DIR)/5_5_touch_edited.spef]"
+  est::set_parasitics_src placement
+  note "[slack_line trade], $traded delay cells made faster, $split leaves split"
+
+  # Slew, setup and hold repair on the extraction
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  note [slack_line slew]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -verbose -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}] \
+    -repair_tns 100 -max_buffer_percent 1 -skip_buffer_removal
+  unset_case_analysis [get_ports scan_en]
+  note [slack_line setup]
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  # Hold repair keeps 5 ps of setup slack: without it, setup at SS went
+  # from +20.4 to +0.2 ps on the estimate.
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+    -max_buffer_percent 1
+  set mended [expr {[mend_hold 1000] - 1000}]
+  note "[slack_line hold], $mended pins given a delay cell"
+
+  lassign [legalize_changes $block $cells_before $moved] spread placed
+  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
+  lassign $counts added resized threshold removed
+  note "cells      $added added ($spread given room elsewhere), $resized resized\
+    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
+
+  # The changed nets lose their wires and are routed globally; every other
+  # net keeps its guides. A detailed route of engine-eco-8 with only the
+  # changed nets unrouted held 705,142 marks at a fifth of its first pass
+  # and was stopped, so every net then loses its wires, as in the repair
+  # session, and the next session routes the whole die again.
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "[slack_line placed] with the changed nets on their placement estimate"
+  note_worst_ends
+  route_globally
+  note "nets       [llength $changed_nets] changed nets routed globally, [unroute_all $block] more lose their wires"
 }
 
 # ----------------------------------------------------------------------------
 # Route session
 # ----------------------------------------------------------------------------
 
-if {$step eq "route"} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
+if {$step in {route reroute}} {
   set start [clock seconds]
-  detailed_route {*}$route_args
+  detailed_route {*}[route_args $::env(REPORTS_DIR)/[file rootname $output]_drc.rpt]
   note [format "routing    %d marks after %.1f minutes" \
           [detailed_route_num_drvs] [expr {([clock seconds] - $start) / 60.0}]]
 }
@@ -413,7 +684,7 @@ if {$step eq "route"} {
 # Finish session
 # ----------------------------------------------------------------------------
 
-if {$step eq "finish"} {
+if {$step in {finish refinish}} {
   if {![design_is_routed]} {
     stop 880 "nets are left unrouted"
   }
@@ -428,11 +699,11 @@ if {$step eq "finish"} {
   source $::env(ENGINE_DIR)/supply_rules.tcl
   orfs_write_db $::env(RESULTS_DIR)/$output
 
-  note "parasitics [routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef]"
+  note "parasitics [routed_parasitics $::env(RESULTS_DIR)/[file rootname $output]_after.spef]"
   note [slack_line after]
 }
 
 close $report
-if {$step ne "finish"} {
+if {$step ni {finish refinish}} {
   orfs_write_db $::env(RESULTS_DIR)/$output
 }
