@@ -299,6 +299,19 @@ proc unroute_all {block} {
   return $unrouted
 }
 
+# Setup in the functional view, by sizing first. The flow's view also
+# times the tiles' scan hops at the compute period, which no mode does
+# with a free scan_en. Sign-off read the worst endpoint of engine-drt-2
+# 7.8 ps below this extraction, so setup is repaired with 10 ps over the
+# margin. Buffer removal stays off, since merging two nets' global routes
+# met a route without a segment at a pin (GRT-0703).
+proc repair_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -verbose -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}] \
+    -repair_tns 100 -max_buffer_percent 1 -skip_buffer_removal
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The ten worst endpoints of each kind
 proc note_worst_ends {} {
   foreach {kind delay corner} {setup max slow hold min fast hold min slow} {
@@ -376,16 +389,7 @@ if {$step eq "repair"} {
   }
   note [slack_line slew]
 
-  # Setup in the functional view, by sizing first. The flow's view also
-  # times the tiles' scan hops at the compute period, which no mode does
-  # with a free scan_en. Sign-off read the worst endpoint of engine-drt-2
-  # 7.8 ps below this extraction, so setup is repaired with 10 ps over the
-  # margin. Buffer removal stays off, since merging two nets' global routes
-  # met a route without a segment at a pin (GRT-0703).
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -verbose -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}] \
-    -repair_tns 100 -max_buffer_percent 1 -skip_buffer_removal
-  unset_case_analysis [get_ports scan_en]
+  repair_setup
   note [slack_line setup]
 
   # Hold in the flow's view, with the HB delay cells as in the tree stage
@@ -634,10 +638,7 @@ if {$step eq "touch"} {
   # Slew, setup and hold repair on the extraction
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   note [slack_line slew]
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -verbose -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}] \
-    -repair_tns 100 -max_buffer_percent 1 -skip_buffer_removal
-  unset_case_analysis [get_ports scan_en]
+  repair_setup
   note [slack_line setup]
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
   # Hold repair keeps 5 ps of setup slack: without it, setup at SS went
