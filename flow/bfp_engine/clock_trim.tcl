@@ -404,23 +404,17 @@ proc lift_gate_delay {gate} {
 }
 
 
-# Slow and late leaves on the routed database
+# Slow leaves on the routed database
 # On engine-eco-8, 16 clock pins were over the clock slew limit at TT
-# (60 ps): leaves that split_slow_leaves had split already, or whose net
-# also clocked a delay buffer. The load unit's row registers on the upper
-# gate clones lay up to 52 ps after the mean at FF, over the port-register
-# bar of 46.9 ps; their leaf nets ran about 100 um on M2 and M3 to 16
-# registers each, where the level above them took 80 um on M4 and M5. A
-# leaf whose registers see more clock slew than limit, or which clocks a
-# port register of the root's clock more than tolerance after that
-# clock's mean, is split as above; other loads on it stay with the first
-# driver.
-proc split_clock_leaves {block root limit tolerance} {
-  set mean  [mean_arrival [domain_registers $block $root] CLK]
-  set ports [dict create]
-  foreach instance [port_registers $block $root] {
-    dict set ports [$instance getName] 1
-  }
+# (60 ps): leaves that split_slow_leaves had left, since their net also
+# clocked a load other than a register, or since their driver's name
+# matched its filter for the tree's own delay cells. A leaf whose
+# registers see more clock slew than limit is split as above; other loads
+# on it stay with the first driver. engine-eco-9 also split the leaves of
+# port registers more than 30 ps after the mean at SS: the clones, on the
+# same input as the first driver, loaded the net above them, and the
+# latest port register went from 45.3 to 55.6 ps after the mean at SS.
+proc split_clock_leaves {block limit} {
   set split 0
   foreach instance [$block getInsts] {
     if {![string match BUF* [[$instance getMaster] getName]]
@@ -433,32 +427,91 @@ proc split_clock_leaves {block root limit tolerance} {
     }
     set registers {}
     set slew 0.0
-    set late -1e9
     foreach iterm [$output getITerms] {
       set load [$iterm getInst]
       if {[$iterm isOutputSignal] || ![string match SDF* [[$load getMaster] getName]]} {
         continue
       }
       lappend registers $iterm
-      set pin [get_pins "[$load getName]/CLK"]
-      set value [get_property $pin slew_max]
+      set value [get_property [get_pins "[$load getName]/CLK"] slew_max]
       if {[string is double -strict $value]} {
         set slew [expr {max($slew, $value)}]
       }
-      if {[dict exists $ports [$load getName]]} {
-        set arrival [pin_arrival $load CLK]
-        if {$arrival ne ""} {
-          set late [expr {max($late, $arrival - $mean)}]
-        }
-      }
     }
-    if {[llength $registers] < 4 || ($slew <= $limit && $late <= $tolerance)} {
+    if {[llength $registers] < 4 || $slew <= $limit} {
       continue
     }
     set name [split_leaf $block $instance $registers]
     incr split
-    utl::info FLW 938 "clock_trim: [$output getName] at [format %.0f $slew] ps of clock slew and\
-      [expr {$late > -1e8 ? [format %+.0f $late] : "no port register"}] ps from the mean, [expr {[llength $registers] / 2}] of [llength $registers] registers moved to $name"
+    utl::info FLW 938 "clock_trim: [$output getName] at [format %.0f $slew] ps of clock slew,\
+      [expr {[llength $registers] / 2}] of [llength $registers] registers moved to $name"
   }
   return $split
+}
+
+# Gates clocked late at the ports
+# On engine-eco-9 the load unit's upper gate clones, on the last trunk
+# net, clocked their row registers up to 55.6 ps after the mean at SS and
+# 62.1 ps at FF, over the port-register bar of 46.9 ps, while the lower
+# clones' lay near the mean. A gate whose latest port register lies more
+# than tolerance after the mean moves its clock pin to the input of the
+# trunk buffer that drives it, one step earlier, if its enable's setup
+# slack at SS less that step stays above floor; setup repair follows. The
+# step is read on the routed extraction before the move, since the moved
+# trunk nets are then on their placement estimate.
+proc advance_late_gates {block root tolerance floor} {
+  set mean  [mean_arrival [domain_registers $block $root] CLK]
+  set ports [dict create]
+  foreach instance [port_registers $block $root] {
+    dict set ports [$instance getName] 1
+  }
+  set moves {}
+  foreach gate [lindex [clock_sinks $block $root] 1] {
+    set latest ""
+    foreach register [registers_below [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $ports [$register getName]]} {
+        set arrival [pin_arrival $register CLK]
+        if {$arrival ne ""} {
+          set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+        }
+      }
+    }
+    if {$latest eq "" || $latest - $mean <= $tolerance} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net       [$clock_pin getNet]
+    set driver    ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set step   [expr {[pin_arrival $gate CLK] - [pin_arrival $driver A]}]
+    set_case_analysis 0 [get_ports scan_en]
+    set enable [lindex [report_ends max slow "[$gate getName]/ENA"] 1]
+    unset_case_analysis [get_ports scan_en]
+    if {$enable eq "" || $enable - $step < $floor} {
+      utl::info FLW 939 "clock_trim: [$gate getName] stays on [$net getName]: a step of\
+        [format %.1f $step] ps would leave its enable [format %.1f [expr {$enable - $step}]] ps"
+      continue
+    }
+    lappend moves $gate [[$driver findITerm A] getNet] $step $enable [expr {$latest - $mean}]
+  }
+  # The moves come after every gate is measured.
+  set advanced {}
+  foreach {gate feed step enable late} $moves {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    lappend advanced $gate
+    utl::info FLW 939 "clock_trim: [$gate getName] from [$net getName] to [$feed getName],\
+      [format %.1f $step] ps earlier, its latest port register [format %+.0f $late] ps from\
+      the mean, its enable [format %.1f $enable] ps before the move"
+  }
+  return $advanced
 }

@@ -3,20 +3,23 @@
 # ============================================================================
 
 # The stage runs as separate sessions (ECO_STEP): repair, route and
-# finish, then touch, reroute and refinish. Each reads the database that
-# the one before wrote. The second round mends the first's routed
-# database on its extraction and routes the die again.
+# finish, then touch, reroute and refinish in rounds (ECO_ROUND 1, 2 and
+# so on). Each reads the database that the one before wrote. A touch
+# round mends the routed database before it on its extraction and routes
+# the die again; round N writes 5_(4+N)_touch.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set step $::env(ECO_STEP)
-set databases {
-  repair {5_2_route.odb      5_4_eco_repair.odb}
-  route  {5_4_eco_repair.odb 5_4_eco_route.odb}
-  finish {5_4_eco_route.odb  5_4_eco.odb}
-  touch    {5_4_eco.odb         5_5_touch_edit.odb}
-  reroute  {5_5_touch_edit.odb  5_5_touch_route.odb}
-  refinish {5_5_touch_route.odb 5_5_touch.odb}
-}
+set step  $::env(ECO_STEP)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set touch "5_[expr {4 + $round}]_touch"
+set before [expr {$round == 1 ? "5_4_eco.odb" : "5_[expr {3 + $round}]_touch.odb"}]
+set databases [dict create \
+  repair   {5_2_route.odb      5_4_eco_repair.odb} \
+  route    {5_4_eco_repair.odb 5_4_eco_route.odb} \
+  finish   {5_4_eco_route.odb  5_4_eco.odb} \
+  touch    [list $before ${touch}_edit.odb] \
+  reroute  [list ${touch}_edit.odb ${touch}_route.odb] \
+  refinish [list ${touch}_route.odb ${touch}.odb]]
 lassign [dict get $databases $step] input output
 
 load_design $input 5_1_grt.sdc
@@ -605,20 +608,26 @@ if {$step eq "touch"} {
       }
     }
   }
-  set spef $::env(RESULTS_DIR)/5_5_touch_before.spef
+  set spef $::env(RESULTS_DIR)/${touch}_before.spef
   estimate_parasitics -placement
   note "parasitics [routed_parasitics $spef]"
   note "[slack_line before], [llength $moved] delay cells moved to their macro pin"
   note_worst_ends
 
+  # Gates whose port registers lie more than 35 ps after the mean (the bar
+  # is 46.9 ps at every corner, and the late registers lay 6 ps further
+  # out at FF than at SS), if their enable keeps -10 ps or more, which the
+  # setup repair below then takes up
+  set advanced [advance_late_gates $block clk 35.0 -10.0]
+
   # Leaves over the clock slew limit at TT (60 ps), taken at the slow
-  # corner as in the tree stage, and leaves of port registers more than
-  # 30 ps after the mean at SS (the bar is 46.9 ps at every corner, and the
-  # late registers lay 6 ps further out at FF)
-  set split [split_clock_leaves $block clk $::env(CLOCK_LEAF_SLEW) 30.0]
+  # corner as in the tree stage
+  set split [split_clock_leaves $block $::env(CLOCK_LEAF_SLEW)]
 
   # Setup against hold
-  set traded [trade_hold_for_setup $::env(SETUP_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 5}]]
+  # The hold margin of the trade is 10 ps over the flow's: on engine-eco-9
+  # hold at FF came out up to 32 ps below the session's estimate.
+  set traded [trade_hold_for_setup $::env(SETUP_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 10}]]
 
   # These edits were made outside the resizer, which then refuses to work
   # (EST-0104) until the parasitics are estimated again. The old extraction
@@ -631,9 +640,10 @@ if {$step eq "touch"} {
     }
   }
   estimate_parasitics -placement
-  note "parasitics [routed_parasitics $::env(RESULTS_DIR)/5_5_touch_edited.spef]"
+  note "parasitics [routed_parasitics $::env(RESULTS_DIR)/${touch}_edited.spef]"
   est::set_parasitics_src placement
-  note "[slack_line trade], $traded delay cells made faster, $split leaves split"
+  note "[slack_line trade], $traded delay cells made faster, $split leaves split,\
+    [llength $advanced] gates clocked a trunk step earlier"
 
   # Slew, setup and hold repair on the extraction
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -645,7 +655,7 @@ if {$step eq "touch"} {
   # from +20.4 to +0.2 ps on the estimate.
   repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
     -max_buffer_percent 1
-  set mended [expr {[mend_hold 1000] - 1000}]
+  set mended [expr {[mend_hold [expr {1000 * $round}]] - 1000 * $round}]
   note "[slack_line hold], $mended pins given a delay cell"
 
   lassign [legalize_changes $block $cells_before $moved] spread placed
