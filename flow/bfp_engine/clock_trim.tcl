@@ -458,7 +458,13 @@ proc split_clock_leaves {block limit} {
 # trunk buffer that drives it, one step earlier, if its enable's setup
 # slack at SS less that step stays above floor; setup repair follows. The
 # step is read on the routed extraction before the move, since the moved
-# trunk nets are then on their placement estimate.
+# trunk nets are then on their placement estimate; it counts the trunk
+# net's wire to the gate as well as the buffer, and so is an upper bound,
+# since on the earlier net the gate takes a branch of its own. On
+# engine-eco-9 the trunk buffers all stood at (190, 80) um and the upper
+# clones took the clock 82 ps after clk_trunk_12's buffer, over a 125 um
+# branch: a step of 118 ps, which their enables (78.2 and 33.5 ps) could
+# not give, so neither moved (variant r20).
 proc advance_late_gates {block root tolerance floor} {
   set mean  [mean_arrival [domain_registers $block $root] CLK]
   set ports [dict create]
