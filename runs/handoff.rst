@@ -304,10 +304,26 @@ database (1,459 signal wires), in the GDS (1,706 engine shapes, 19,229
 via-cell shapes, tiles included) and in the LEF (1,890 obstruction bars).
 Every planted fault was caught again.
 
-9 Not run, open
-===============
+9 Fourth run (handoff-4)
+========================
 
-* The views rest on engine-route-3 and tile-route-3. The engine is not
+``make handoff HANDOFF_THREADS=2`` ran the same targets on engine-eco-9,
+now in the base folders, and tile-route-3, and ended with status 0 in
+about 16 minutes. Every view was written and read back: the engine's LEF
+has 513 signal pins for 513 ports, its Liberty views differ from the
+netlist's own timing by 0.6 ps at most on 14 port paths, and its SDC times
+its netlist at -29.8 / +17.8 ps (setup / hold at SS in func), as sign-off
+did, and +113.2 / +27.5 ps in shift. The reserved-track check found no M7
+shape closer than 0.048 um in the database (2,057 signal wires, 4,179
+signal vias, 16,254 supply vias), in the GDS (2,317 engine shapes, 20,433
+via-cell shapes, tiles included) and in the LEF (1,890 obstruction bars).
+Every planted fault was caught again. The tile's views are those of
+handoff-3, written again from the same database.
+
+10 Not run, open
+================
+
+* The views rest on engine-eco-9 and tile-route-3. The engine is not
   signed off (doc/integration.rst, section 12).
 * The tile views that the engine's flow and sign-off read
   (build/tile/base/abstract) were written anew from tile-route-3's routed

@@ -56,6 +56,8 @@ engine-eco-7    ECO repair   -9.2 ps   -13.4 ps  0            n/a       n/a
 engine-drt-7    detailed     -57.6 ps  -23.8 ps  0 (router)   n/a       n/a
 engine-eco-8    ECO repair   -9.2 ps   -13.4 ps  0            n/a       n/a
 engine-drt-8    detailed     -51.7 ps  -21.1 ps  0 (router)   n/a       n/a
+engine-eco-9    ECO touch    +20.3 ps  +1.6 ps   0            n/a       n/a
+engine-drt-9    detailed     -29.8 ps  -15.5 ps  0 (router)   0         4,309 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -120,7 +122,10 @@ figures of a partial sign-off; its routing check passed once the finish
 session wrote the database before its extraction, which drops the
 router's patches. engine-eco-8 and engine-drt-8 are the same on a third
 copy with the far input drivers sized and the early registers brought
-within 25 ps of the mean (section 17.4).
+within 25 ps of the mean (section 17.4). engine-eco-9 is the stage's
+second round (touch) on engine-eco-8's routed database, read the same
+way, and engine-drt-9 its detailed route of the whole die, with the
+figures of its sign-off run (section 18); it stands in the base folders.
 
 2 Records
 =========
@@ -165,5 +170,10 @@ the ECO's detailed route. On commit 0d2bfd0 (far input drivers sized,
 early registers within 25 ps of the mean) ``.ci/run`` passed on a clean
 clone with an empty HOME in 24.5 minutes, and on commit e42b6dc (the ECO
 stage in ``engine-final``) in 25.0 minutes, beside engine-eco-8's repair
-and then its sign-off. The commits after e42b6dc change only records,
-README and signoff/pending.
+and then its sign-off. On commit 8bb7db7 (the ECO stage's second round)
+``.ci/run`` passed on a clean clone with an empty HOME in 27.0 minutes,
+beside engine-eco-9's detailed route, and on commit c48f486 (the second
+touch round's scripts) in 25.6 minutes, beside engine-eco-9's sign-off
+run. The commits after c48f486 change only records, README,
+signoff/pending and runs/reports, with the excerpt script
+scripts/report_excerpt.py.

@@ -196,8 +196,40 @@ setup slack -51.7 against -8.5 ps, and wire length 964,190 against
 925,960 um. ``engine_route.rst``, section 17.4, has the build. The own
 checks and flat timing were not run on it.
 
-9 Own checks
-============
+9 Engine, second ECO round (engine-eco-9)
+=========================================
+
+**SIGNOFF OPEN bfp_engine** on engine-eco-9, the ECO stage's second round
+on engine-eco-8's routed database (variant r19, copied into the base
+folders over r18's earlier stages; ``signoff run signoff/bfp_engine.toml
+-j 3 --record``, 113 minutes beside another detailed route), with
+tile-route-3's views and layout: 26 checks passed, and slack, clocks and
+electrical are open under their rows. The run wrote its figures to
+``runs/signoff.csv`` in place of engine-route-3's. Routing, DRC (0 marks
+on 208 windows), LVS, equiv, rtl, gatesim, bench, coverage, mutants
+(28 of 30 and 19 of 20), power (211.4 mW on the workload, 193.1 mW of it
+in the macros) and static IR drop (VSS 0.99%, VDD 0.97%) pass. Cell area
+is 4,308.6 um2 and wire length 971,003 um. The open checks give setup
+-29.8 ps at SS on 4 endpoints, hold -15.5 ps at FF on 35, 51 slew pins at
+SS, port-register skew over at every corner (55.6 ps at SS, 62.1 ps at
+FF) and clock-pin slew 70.1 ps at TT on 3 pins. ``engine_route.rst``,
+section 18, has the build.
+
+The own checks ran on it with tile-route-3 (``make`` of each check and
+its planted failure): utilization and channels (widest channel 12.000
+um), SLVT share (engine 1.52%, tile 0.49%), reserved M7 tracks, scan
+shift on every chain, operand latency (4 cycles), four-state reset and the
+netlist passes (4 runs bit for bit against the model) pass, and each
+planted failure was rejected. Flat timing (``make check-flat-timing``)
+fails: setup -34.5 ps at SS in func on 40 endpoints, u_tile_3's norm_peak
+outputs into the normalizer, which pass with the tile's Liberty view, and
+hold -9.4 ps at FF on 25 endpoints in both modes, load-stream port paths;
+the other corners and modes pass
+(setup +123.3 ps at TT, hold +3.3 ps at TT and +14.9 ps at SS). Its
+planted failure was rejected.
+
+10 Own checks
+=============
 
 ============================= ======================================== ==========================
 Check                         Script                                   Planted failure

@@ -11,35 +11,24 @@ exponent banks, the transpose network, the sequencer and the ports: 256-bit
 load and 128-bit store streams on the compute clock, and AHB-Lite with an
 interrupt on the 400 MHz fabric clock.
 
-![Routed engine (engine-eco-8): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco8_routed.png)
+![Routed engine (engine-eco-9): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco9_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS (tile-route-3)
-and its `signoff run` gives SIGNOFF PASS. The engine is routed to GDS
-(engine-route-3, from the scripts of commit 4de0f85 with tile-route-3's
-views and layout) and its `signoff run` gives SIGNOFF OPEN, with 26
-checks passed and three classes open: slack (setup -8.5 ps at SS on
-three scan hops between tiles, hold -26.5 ps at FF on 66 writeback
-registers), electrical (52 slew pins) and clocks (port-register skew
-85.0 ps, clock-pin slew 151.8 ps at TT). Routing has no router mark, and
-static IR drop and DRC pass. Each miss
-stands in signoff/pending with its best figure, and runs/engine_route.rst,
-section 14, gives the causes and what is still open. engine-route-3 was
-built by the flow's own stages in variant folders of its own (r8 to
-global route, r10 after it) and then copied into the base variant's
-folders. The scripts have since changed: a transition limit on every
-pin, clones for the nested clock gates, a clock trim after global route,
-and the ECO stage on the routed extraction, which is now part of `make
-engine-final` (runs/engine_route.rst, sections 15 to 17). Its latest
-build, engine-eco-8 (variant r18, not in the base folders), routes clean,
-and a partial sign-off run (slack, clocks, electrical and routing) gives
-routing passing, setup -51.7 ps at SS on 48 endpoints, hold -21.1 ps at
-FF on 13, 139 pins over the transition limit and one over the
-capacitance limit, port-register skew passing at SS but over at TT and
-FF, and clock-pin slew 72.3 ps at TT. A run of every check on it gives
-SIGNOFF FAIL: those three classes open, and record failed, since its
-cell area, setup slack and wire length differ from engine-route-3's
-recorded figures; routing, DRC, LVS, IR drop and the rest pass
-(runs/engine_route.rst, section 17.4; runs/signoff.rst, section 8).
+and its `signoff run` gives SIGNOFF PASS. The engine's latest build,
+engine-eco-9, is routed to GDS with the ECO stage's first round (scripts
+of commit 4de0f85, variant r18) and its second round on that routed
+database (scripts of commit 8bb7db7, variant r19), and stands in the base
+folders. Its `signoff run` gives SIGNOFF OPEN: routing, DRC, LVS, IR drop,
+power and the function checks pass, and three classes are open under
+signoff/pending: slack (setup -29.8 ps at SS on 4 endpoints, hold -15.5
+ps at FF on 35 load-stream port paths), electrical (51 pins over the
+transition limit at SS, mostly far tile inputs) and clocks (port-register
+skew 55.6 ps at SS and 62.1 ps at FF against 46.9 ps, the load unit's
+upper row registers; clock-pin slew 70.1 ps at TT on 3 pins).
+runs/engine_route.rst, sections 17 to 19, gives the causes and what is
+still open, and runs/signoff.rst, section 9, the sign-off run. The
+scripts have changed since engine-eco-9 for a further touch round (commit
+d8be45e and later), whose build is not in the base folders.
 
 ## Targets and results
 
@@ -47,17 +36,17 @@ Each figure names the run that gave it; runs/ holds the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup -8.5 ps at SS, hold -26.5 ps at FF, listed misses | tile-route-3, engine-route-3 sign-off |
-| Fabric clock | 2.5 ns | engine setup +500.9 ps at SS, hold +8.7 ps at FF on hclk paths | engine-route-3 sign-off |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup -29.8 ps at SS, hold -15.5 ps at FF, listed misses | tile-route-3, engine-eco-9 sign-off |
+| Fabric clock | 2.5 ns | engine setup +495.5 ps at SS, hold +10.2 ps at FF on hclk paths | engine-eco-9 sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
-| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-route-3 and tile-route-3 | signoff --only bench, make check-netlist-passes |
+| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-eco-9 and tile-route-3 | signoff --only bench, make check-netlist-passes |
 | Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized | tile-route-3 sign-off |
 | Tile utilization | 58% routed | 57.45% | tile-route-3, own check |
-| Channels between tiles | 12 um at most | 12.000 um | engine-route-3, own check |
-| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-3 (engine-route-3) |
-| SLVT share | 28% at most | tile 0.49%, engine 2.04% | tile-route-3, engine-route-3, own check |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-route-3 sign-off |
-| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-route-3 with tile-route-3, make check-latency |
+| Channels between tiles | 12 um at most | 12.000 um | engine-eco-9, own check |
+| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-4 (engine-eco-9) |
+| SLVT share | 28% at most | tile 0.49%, engine 1.52% | tile-route-3, engine-eco-9, own check |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-eco-9 sign-off |
+| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-eco-9 with tile-route-3, make check-latency |
 | Line and branch coverage | 90% | 100% and 100%, one exclusion | signoff --only coverage |
 | Mutants | 85% and 70% | engine 28 of 30 and 19 of 20; tile 29 of 30 and 16 of 20 | signoff --only mutants |
 
@@ -78,26 +67,24 @@ tracks, scan shift, latency, four-state reset and the netlist passes.
 
 Open, in signoff/pending or below:
 
-- The engine's sign-off misses (slack, electrical, clocks) on
-  engine-route-3, and flat timing across both levels (setup -233.9 ps at
-  SS, hold -29.9 ps at FF on engine-route-3 with tile-route-3).
+- The engine's sign-off misses on engine-eco-9 (slack, electrical,
+  clocks) and flat timing across both levels (setup -34.5 ps at SS on
+  u_tile_3's norm_peak paths, hold -9.4 ps at FF on load-stream port
+  paths). runs/engine_route.rst, section 19, gives their causes: the
+  load unit's upper gate clones take their clock over a 125 um branch of
+  the last trunk net, the load stream's port paths have a narrow window
+  between setup at SS and hold at FF, and some far tile inputs still go
+  round by the channels.
 - The ECO stage (`make engine-eco`, part of `engine-final`) repairs on
-  the routed extraction, sizes the drivers of the far tile inputs and
-  routes their nets again over the inner tiles, moves the delay buffers
-  behind a gate whose enable misses setup in front of it, gives the
-  registers on upper tree nets and the early port registers delay
-  buffers of their own, and routes the whole die again from the guides.
-  On engine-route-4 it cut the pins over the transition limit from 1,103
-  to 139 and the setup miss from -84.0 to -51.7 ps, but left hold at
-  -21.1 ps at FF and port-register skew over at TT and FF (engine-eco-8).
-  Its hold delay cells at SRAM pins stand at the macro's origin, and
-  some far inputs and the upper tiles' clock nets still go round by the
-  channels (runs/engine_route.rst, section 18).
-- engine-eco-8 is not in the base folders, and the own checks, flat
-  timing and the hand-off views have not run on it.
-- The hand-off views of engine-route-3 and tile-route-3 (handoff-3) carry
-  the engine's sign-off misses, and release 1.0 waits for a signed-off
-  engine.
+  the routed extraction and routes the whole die again, then mends that
+  routed database in a touch round and routes it again. From
+  engine-route-4 it took setup at SS from -84.0 to -29.8 ps and the pins
+  over the transition limit from 1,103 to 51, but its split of late
+  clock leaves made the port-register skew worse (engine-eco-9). A
+  second touch round (variant r20, scripts of d8be45e) did not improve
+  on it (runs/engine_route.rst, section 18.3).
+- Release 1.0 waits for a signed-off engine. The hand-off views
+  (handoff-4) carry the engine's sign-off misses.
 
 ## Tools
 
@@ -124,7 +111,7 @@ targets:
 | `make tile-final` | tile to GDS |
 | `make tile-views` | tile LEF and Liberty at SS, TT and FF from the routed tile |
 | `make engine-final` | engine to GDS, with the ECO stage on the routed extraction |
-| `make engine-eco` | the engine to its ECO stage (repair, route and fillers) |
+| `make engine-eco` | the engine to its ECO stage (repair, route and fillers, then one touch round on the routed extraction) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make own-checks` | the own checks and their planted failures |
 | `make tile-timing` | placed timing and worst paths of the tile |
