@@ -308,7 +308,7 @@ Every planted fault was caught again.
 ========================
 
 ``make handoff HANDOFF_THREADS=2`` ran the same targets on engine-eco-9,
-now in the base folders, and tile-route-3, and ended with status 0 in
+then in the base folders, and tile-route-3, and ended with status 0 in
 about 16 minutes. Every view was written and read back: the engine's LEF
 has 513 signal pins for 513 ports, its Liberty views differ from the
 netlist's own timing by 0.6 ps at most on 14 port paths, and its SDC times
@@ -320,10 +320,25 @@ via-cell shapes, tiles included) and in the LEF (1,890 obstruction bars).
 Every planted fault was caught again. The tile's views are those of
 handoff-3, written again from the same database.
 
-10 Not run, open
+10 Fifth run (handoff-5)
+========================
+
+``make handoff HANDOFF_THREADS=2`` ran again on engine-eco-10, which
+then took engine-eco-9's place in the base folders, and tile-route-3, and
+ended with status 0 in about 18 minutes. Every view was written and read
+back: the engine's Liberty views differ from the netlist's own timing by
+0.6 ps at most on 14 port paths, and its SDC times its netlist at -20.6 /
++22.3 ps (setup / hold at SS in func), as sign-off did, and +113.9 /
++28.3 ps in shift. The reserved-track check found no M7 shape closer than
+0.048 um in the database (2,036 signal wires, 4,121 signal vias, 16,254
+supply vias), in the GDS (2,288 engine shapes, 20,375 via-cell shapes,
+tiles included) and in the LEF (1,890 obstruction bars). Every planted
+fault was caught again.
+
+11 Not run, open
 ================
 
-* The views rest on engine-eco-9 and tile-route-3. The engine is not
+* The views rest on engine-eco-10 and tile-route-3. The engine is not
   signed off (doc/integration.rst, section 12).
 * The tile views that the engine's flow and sign-off read
   (build/tile/base/abstract) were written anew from tile-route-3's routed

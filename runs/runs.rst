@@ -58,6 +58,8 @@ engine-eco-8    ECO repair   -9.2 ps   -13.4 ps  0            n/a       n/a
 engine-drt-8    detailed     -51.7 ps  -21.1 ps  0 (router)   n/a       n/a
 engine-eco-9    ECO touch    +20.3 ps  +1.6 ps   0            n/a       n/a
 engine-drt-9    detailed     -29.8 ps  -15.5 ps  0 (router)   0         4,309 um2
+engine-eco-10   ECO touch    +20.4 ps  +1.4 ps   0            n/a       n/a
+engine-drt-10   detailed     -20.6 ps  -15.0 ps  0 (router)   0         4,293 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -125,7 +127,10 @@ copy with the far input drivers sized and the early registers brought
 within 25 ps of the mean (section 17.4). engine-eco-9 is the stage's
 second round (touch) on engine-eco-8's routed database, read the same
 way, and engine-drt-9 its detailed route of the whole die, with the
-figures of its sign-off run (section 18); it stands in the base folders.
+figures of its sign-off run (section 18). engine-eco-10 and
+engine-drt-10 are the touch round of the current scripts on another copy
+of engine-eco-8's routed database (section 18.4); engine-eco-10 stands in
+the base folders.
 
 2 Records
 =========
@@ -175,5 +180,5 @@ and then its sign-off. On commit 8bb7db7 (the ECO stage's second round)
 beside engine-eco-9's detailed route, and on commit c48f486 (the second
 touch round's scripts) in 25.6 minutes, beside engine-eco-9's sign-off
 run. The commits after c48f486 change only records, README,
-signoff/pending and runs/reports, with the excerpt script
-scripts/report_excerpt.py.
+signoff/pending, doc/integration.rst and runs/reports, with the excerpt
+script scripts/report_excerpt.py.

@@ -205,7 +205,8 @@ folders over r18's earlier stages; ``signoff run signoff/bfp_engine.toml
 -j 3 --record``, 113 minutes beside another detailed route), with
 tile-route-3's views and layout: 26 checks passed, and slack, clocks and
 electrical are open under their rows. The run wrote its figures to
-``runs/signoff.csv`` in place of engine-route-3's. Routing, DRC (0 marks
+``runs/signoff.csv`` in place of engine-route-3's; engine-eco-10's run
+has since replaced them (section 10). Routing, DRC (0 marks
 on 208 windows), LVS, equiv, rtl, gatesim, bench, coverage, mutants
 (28 of 30 and 19 of 20), power (211.4 mW on the workload, 193.1 mW of it
 in the macros) and static IR drop (VSS 0.99%, VDD 0.97%) pass. Cell area
@@ -228,7 +229,35 @@ the other corners and modes pass
 (setup +123.3 ps at TT, hold +3.3 ps at TT and +14.9 ps at SS). Its
 planted failure was rejected.
 
-10 Own checks
+10 Engine, touch round of the current scripts (engine-eco-10)
+=============================================================
+
+**SIGNOFF OPEN bfp_engine** on engine-eco-10, the touch round of commit
+c48f486's scripts on engine-eco-8's routed database (variant r21, copied
+into the base folders over r18's earlier stages in engine-eco-9's place;
+``signoff run signoff/bfp_engine.toml -j 12 --record``, about 27 minutes),
+with tile-route-3's views and layout: 26 checks passed, and slack, clocks
+and electrical are open under their rows. The run wrote its figures to
+``runs/signoff.csv`` in place of engine-eco-9's. Routing, DRC (0 marks on
+208 windows), LVS, equiv, rtl, gatesim, bench, coverage, mutants (28 of
+30 and 19 of 20), power (211.4 mW on the workload, 193.1 mW of it in the
+macros) and static IR drop (VSS 0.99%, VDD 0.97%) pass. Cell area is
+4,293.3 um2 and wire length 968,536 um. The open checks give setup -20.6
+ps at SS on 5 load-stream port paths, hold -15.0 ps at FF on 6, 49 slew
+pins at SS, port-register skew passing at SS (44.3 ps) and TT (46.5 ps)
+but over at FF (50.9 ps, 3 registers), and clock-pin slew 69.1 ps at TT
+on 2 pins. ``engine_route.rst``, section 18.4, has the build.
+
+The own checks ran on it with tile-route-3: utilization and channels
+(widest channel 12.000 um), SLVT share (engine 1.42%), reserved M7
+tracks, scan shift on every chain, operand latency (4 cycles), four-state
+reset and the netlist passes (4 runs bit for bit against the model) pass.
+Flat timing (``make check-flat-timing``) found setup -30.1 ps at SS in
+func on 35 endpoints, u_tile_3's norm_peak outputs into the normalizer;
+its other corners and modes, and the planted failures of the own checks,
+had not ended when this record was written.
+
+11 Own checks
 =============
 
 ============================= ======================================== ==========================
