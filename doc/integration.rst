@@ -410,7 +410,7 @@ Slew and clock misses                      49 pins over the 0.32 ns slew limit a
                                            69.1 ps at TT against 60 ps on 2 pins (engine-eco-10)
 Flat timing                                The project's flat check with the routed tile's netlist gave
                                            setup -30.1 ps at SS on u_tile_3's norm_peak paths into the
-                                           normalizer; the other corners had not ended when this was written
+                                           normalizer, and hold -5.8 ps at FF on 5 port paths
                                            (engine-eco-10)
 Earliest clock-to-output                   A Liberty output has one table, the latest path's, so the hold of an
                                            SoC register that captures an engine output is optimistic by up

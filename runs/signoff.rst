@@ -252,10 +252,14 @@ The own checks ran on it with tile-route-3: utilization and channels
 (widest channel 12.000 um), SLVT share (engine 1.42%), reserved M7
 tracks, scan shift on every chain, operand latency (4 cycles), four-state
 reset and the netlist passes (4 runs bit for bit against the model) pass.
-Flat timing (``make check-flat-timing``) found setup -30.1 ps at SS in
-func on 35 endpoints, u_tile_3's norm_peak outputs into the normalizer;
-its other corners and modes, and the planted failures of the own checks,
-had not ended when this record was written.
+Flat timing (``make check-flat-timing``) fails: setup -30.1 ps at SS in
+func on 35 endpoints, u_tile_3's norm_peak outputs into the normalizer,
+which pass with the tile's Liberty view, and hold -5.8 ps at FF on 5
+endpoints in both modes, load-stream and scan input paths; the other
+corners and modes pass (setup +119.4 ps at TT, hold +7.3 ps at TT and
++21.7 ps at SS). ``make check-layout-bad`` and ``make check-sim-bad``
+rejected every planted fault; the planted failures of flat timing and of
+the netlist passes had not ended when this record was written.
 
 11 Own checks
 =============

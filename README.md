@@ -67,8 +67,7 @@ Open, in signoff/pending or below:
 
 - The engine's sign-off misses on engine-eco-10 (slack, electrical,
   clocks) and flat timing across both levels (setup -30.1 ps at SS on
-  u_tile_3's norm_peak paths on engine-eco-10; its other corners had not
-  ended when this was written, and engine-eco-9 gave hold -9.4 ps at FF).
+  u_tile_3's norm_peak paths, hold -5.8 ps at FF on 5 port paths).
   runs/engine_route.rst, section 19, gives their causes: the load unit's
   upper gate clones take their clock over a 125 um branch of the last
   trunk net, the load stream's port paths have a narrow window between
