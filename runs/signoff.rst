@@ -257,10 +257,9 @@ func on 35 endpoints, u_tile_3's norm_peak outputs into the normalizer,
 which pass with the tile's Liberty view, and hold -5.8 ps at FF on 5
 endpoints in both modes, load-stream and scan input paths; the other
 corners and modes pass (setup +119.4 ps at TT, hold +7.3 ps at TT and
-+21.7 ps at SS). ``make check-layout-bad``, ``make check-sim-bad`` and
-``make check-flat-timing-bad`` rejected every planted fault; the planted
-failures of the netlist passes had not ended when this record was
-written.
++21.7 ps at SS). ``make check-layout-bad``, ``make check-sim-bad``,
+``make check-flat-timing-bad`` and ``make check-netlist-passes-bad``
+rejected every planted fault.
 
 11 Own checks
 =============
