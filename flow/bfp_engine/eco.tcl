@@ -4,22 +4,32 @@
 
 # The stage runs as separate sessions (ECO_STEP): repair, route and
 # finish, then touch, reroute and refinish in rounds (ECO_ROUND 1, 2 and
-# so on). Each reads the database that the one before wrote. A touch
+# so on), then mend, mendroute and mendfinish in rounds (MEND_ROUND 1, 2
+# and so on). Each reads the database that the one before wrote. A touch
 # round mends the routed database before it on its extraction and routes
-# the die again; round N writes 5_(4+N)_touch.odb.
+# the die again; round N writes 5_(4+N)_touch.odb. A mend round changes
+# only what fails on the last touch or mend round's extraction, keeps
+# every other net's wires and routes only the nets without wires; mend
+# round N after touch round R writes 5_(4+R+N)_mend.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step  $::env(ECO_STEP)
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set mend_round [expr {[info exists ::env(MEND_ROUND)] ? $::env(MEND_ROUND) : 1}]
 set touch "5_[expr {4 + $round}]_touch"
 set before [expr {$round == 1 ? "5_4_eco.odb" : "5_[expr {3 + $round}]_touch.odb"}]
+set mend "5_[expr {4 + $round + $mend_round}]_mend"
+set mended_before [expr {$mend_round == 1 ? "${touch}.odb" : "5_[expr {3 + $round + $mend_round}]_mend.odb"}]
 set databases [dict create \
-  repair   {5_2_route.odb      5_4_eco_repair.odb} \
-  route    {5_4_eco_repair.odb 5_4_eco_route.odb} \
-  finish   {5_4_eco_route.odb  5_4_eco.odb} \
-  touch    [list $before ${touch}_edit.odb] \
-  reroute  [list ${touch}_edit.odb ${touch}_route.odb] \
-  refinish [list ${touch}_route.odb ${touch}.odb]]
+  repair     {5_2_route.odb      5_4_eco_repair.odb} \
+  route      {5_4_eco_repair.odb 5_4_eco_route.odb} \
+  finish     {5_4_eco_route.odb  5_4_eco.odb} \
+  touch      [list $before ${touch}_edit.odb] \
+  reroute    [list ${touch}_edit.odb ${touch}_route.odb] \
+  refinish   [list ${touch}_route.odb ${touch}.odb] \
+  mend       [list $mended_before ${mend}_edit.odb] \
+  mendroute  [list ${mend}_edit.odb ${mend}_route.odb] \
+  mendfinish [list ${mend}_route.odb ${mend}.odb]]
 lassign [dict get $databases $step] input output
 
 load_design $input 5_1_grt.sdc
@@ -681,10 +691,316 @@ if {$step eq "touch"} {
 }
 
 # ----------------------------------------------------------------------------
+# Mend session
+# ----------------------------------------------------------------------------
+
+# A copy of an extraction without the given nets, whose wires are gone, so
+# that they keep their placement estimate when the copy is read. Names in
+# the file are those of its name map, with '\/' for the hierarchy.
+proc spef_without {spef nets copy} {
+  set dropped [dict create]
+  foreach net $nets {
+    dict set dropped [$net getName] 1
+  }
+  set in  [open $spef]
+  set out [open $copy w]
+  set names [dict create]
+  set section ""
+  set skip 0
+  set count 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section nets
+      set key  [lindex $line 1]
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+      set skip [dict exists $dropped [string map {"\\/" /} $name]]
+      incr count $skip
+    } elseif {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+      dict set names $key $name
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+    if {$skip && [string match {\*END*} $line]} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  if {$count != [llength $nets]} {
+    stop 904 "spef_without: [llength $nets] nets to leave out of $spef, $count found"
+  }
+}
+
+# Pins over the transition limit at any corner
+proc slew_violators {} {
+  set file $::env(RESULTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# Nets of the given pins that join a tile, but for its clock net
+proc tile_nets {block pins} {
+  set nets [dict create]
+  foreach pin $pins {
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "bfp_tile"} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Clock leaves whose registers see more clock slew than limit, and whose
+# driver stands more than distance from the middle of its loads: the
+# driver moves to the middle. On engine-eco-10 the clone that
+# split_clock_leaves had put beside clkbuf_4_15__f_clk drove four
+# registers, and the two furthest (u_operand_net/u_launch_right's
+# op_a_load and op_b_load) saw 69.1 ps of clock slew at TT against 60 ps,
+# with 10 ps at the driver's output.
+proc center_clock_leaves {block limit distance} {
+  set moved {}
+  foreach instance [$block getInsts] {
+    if {![string match BUF* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set output [[$instance findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew 0.0
+    set boxes {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend boxes [$iterm getBBox]
+      set load [$iterm getInst]
+      if {[string match SDF* [[$load getMaster] getName]]} {
+        set value [get_property [get_pins "[$load getName]/CLK"] slew_max]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+    }
+    if {$slew <= $limit || ![llength $boxes]} {
+      continue
+    }
+    set x_min [lindex [lsort -integer [lmap box $boxes {$box xMin}]] 0]
+    set x_max [lindex [lsort -integer [lmap box $boxes {$box xMax}]] end]
+    set y_min [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
+    set y_max [lindex [lsort -integer [lmap box $boxes {$box yMax}]] end]
+    set x [expr {($x_min + $x_max) / 2}]
+    set y [expr {($y_min + $y_max) / 2}]
+    set box [[$instance findITerm Y] getBBox]
+    set off [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$off <= [ord::microns_to_dbu $distance]} {
+      continue
+    }
+    $instance setLocation {*}[nearest_row_place $block [$instance getMaster] $x $y]
+    lappend moved $instance
+    utl::info FLW 906 "eco: [$instance getName] at [format %.0f $slew] ps of clock slew moved\
+      [format %.1f [ord::dbu_to_microns $off]] um to the middle of its [llength $boxes] loads"
+  }
+  return $moved
+}
+
+# Tile clock pins among the given pins
+proc tile_clock_pins {block pins} {
+  set iterms {}
+  foreach pin $pins {
+    if {[regexp {^(.+)/clk$} $pin -> name]} {
+      set instance [$block findInst $name]
+      if {$instance ne "NULL" && [[$instance getMaster] getName] eq "bfp_tile"} {
+        lappend iterms [$instance findITerm clk]
+      }
+    }
+  }
+  return $iterms
+}
+
+# A tile clock net routed again over the inner tile loses its detour's
+# delay: routed on its placement estimate, u_tile_3's clock came some 75 ps
+# earlier at SS than round the channels, and 17 of its inputs (cfg_seed[7]
+# the worst) missed setup by up to 74.8 ps. Delay buffers go in front of
+# the tile's clock buffer, one at a time, until the pin comes within half
+# a buffer of the tree stage's target, the registers' mean less the tile's
+# insertion delay. Returns the number of buffers.
+proc restore_tile_clock {block iterm target} {
+  set tile   [$iterm getInst]
+  set buffer ""
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set buffer [$load getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    stop 907 "restore_tile_clock: [$tile getName]/clk has no driver"
+  }
+  set before [pin_arrival $tile clk]
+  set added 0
+  while {$added < 6} {
+    set arrival [pin_arrival $tile clk]
+    if {$arrival eq "" || $arrival >= $target - 7.5} {
+      break
+    }
+    lassign [$buffer getLocation] x y
+    set name "[$tile getName]_clock_eco_$added"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$buffer getName]/A"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    incr added
+  }
+  utl::info FLW 908 "eco: [$tile getName]/clk from [format %.1f $before] to\
+    [format %.1f [pin_arrival $tile clk]] ps for [format %.1f $target] ps, $added delay buffers"
+  return $added
+}
+
+if {$step eq "mend"} {
+  source $::env(ENGINE_DIR)/clock_tree.tcl
+  source $::env(ENGINE_DIR)/clock_trim.tcl
+  source $::env(ENGINE_DIR)/spine.tcl
+
+  # The extraction is the one that the finish session wrote for this
+  # database. Extracted again here, the kept wires lost the router's
+  # patches (see the finish session), and a detailed route of only the
+  # changed nets then held 705,142 marks a fifth of the way through its
+  # first pass; read from the file, a route of 26 changed nets on
+  # engine-eco-10 began at 117.
+  remove_fillers
+  set spef $::env(RESULTS_DIR)/[file rootname $input]_after.spef
+  estimate_parasitics -placement
+  read_spef $spef
+  set nets_before  [net_signatures $block]
+  set cells_before [cell_places $block]
+  note "parasitics $spef read, every driver with wires annotated"
+  note [slack_line before]
+  note_worst_ends
+
+  # Setup against hold. The swaps are made before the parasitics are read
+  # again: made after, repair_design refused to work (EST-0104).
+  set traded [trade_hold_for_setup $::env(SETUP_SLACK_MARGIN) [expr {$::env(HOLD_SLACK_MARGIN) + 10}]]
+  note "[slack_line trade], $traded delay cells made faster"
+
+  # Tile nets over the transition limit. Every one of them on engine-eco-10
+  # went round by the channels between tiles on M2 and M3 (u_tile_3's
+  # op_bus[376]: 110 um of M2 and 107 um of M3 against a span of 120 um),
+  # since the whole die was routed at once; routed globally alone, with
+  # every other net's wires held, the same net took 112 um of M6 over the
+  # inner tile. They lose their wires and are left out of the extraction,
+  # and repair leaves them.
+  set violators [slew_violators]
+  set detours [tile_nets $block $violators]
+  set clock_pins [tile_clock_pins $block $violators]
+  set tile_clocks [lmap iterm $clock_pins {$iterm getNet}]
+  foreach net [concat $detours $tile_clocks] {
+    $net setDoNotTouch 1
+  }
+
+  # Clock leaves over the clock slew limit at TT (60 ps), taken at the slow
+  # corner, whose driver stands off the middle of its loads
+  set centered [center_clock_leaves $block 60.0 5.0]
+  set moved_nets {}
+  foreach instance $centered {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $moved_nets} {
+        lappend moved_nets $net
+      }
+    }
+  }
+  set unrouted [lsort -unique [concat $detours $tile_clocks $moved_nets]]
+  foreach net $unrouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  spef_without $spef $unrouted $::env(RESULTS_DIR)/${mend}_before.spef
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/${mend}_before.spef
+  file delete $::env(RESULTS_DIR)/${mend}_before.spef
+  est::set_parasitics_src placement
+  note "[slack_line detours], [llength $detours] tile nets over the transition limit routed again:\
+    [join [lmap net $detours {$net getName}] { }]; [llength $centered] clock leaf drivers moved to\
+    the middle of their loads"
+
+  # Tile clocks over the transition limit, routed again with their delay
+  # restored
+  if {[llength $clock_pins]} {
+    set target [expr {[mean_arrival [domain_registers $block clk] CLK] - $::env(TILE_CLOCK_LATENCY)}]
+    set restored 0
+    foreach iterm $clock_pins {
+      incr restored [restore_tile_clock $block $iterm $target]
+    }
+    note "[slack_line tile_clock], [llength $clock_pins] tile clocks routed again,\
+      $restored delay buffers in front of them"
+  }
+
+  # Slew, setup and hold repair
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  note [slack_line slew]
+  repair_setup
+  note [slack_line setup]
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+    -max_buffer_percent 1
+  set mended [expr {[mend_hold [expr {10000 * $mend_round}]] - 10000 * $mend_round}]
+  note "[slack_line hold], $mended pins given a delay cell"
+  foreach net [concat $detours $tile_clocks] {
+    $net setDoNotTouch 0
+  }
+
+  lassign [legalize_changes $block $cells_before $centered] spread placed
+  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
+  lassign $counts added resized threshold removed
+  note "cells      $added added ($spread given room elsewhere), $resized resized\
+    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
+
+  # Only the changed nets lose their wires. The detailed router then takes
+  # up, in its first three passes, only the nets without wires.
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "[slack_line placed] with the changed nets on their placement estimate"
+  note_worst_ends
+  route_globally
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr kept
+    }
+  }
+  note "nets       [llength $changed_nets] changed nets and [llength $detours] tile nets routed globally,\
+    $kept nets keep their wires"
+}
+
+# ----------------------------------------------------------------------------
 # Route session
 # ----------------------------------------------------------------------------
 
-if {$step in {route reroute}} {
+if {$step in {route reroute mendroute}} {
   set start [clock seconds]
   detailed_route {*}[route_args $::env(REPORTS_DIR)/[file rootname $output]_drc.rpt]
   note [format "routing    %d marks after %.1f minutes" \
@@ -695,7 +1011,7 @@ if {$step in {route reroute}} {
 # Finish session
 # ----------------------------------------------------------------------------
 
-if {$step in {finish refinish}} {
+if {$step in {finish refinish mendfinish}} {
   if {![design_is_routed]} {
     stop 880 "nets are left unrouted"
   }
@@ -715,6 +1031,6 @@ if {$step in {finish refinish}} {
 }
 
 close $report
-if {$step ni {finish refinish}} {
+if {$step ni {finish refinish mendfinish}} {
   orfs_write_db $::env(RESULTS_DIR)/$output
 }
