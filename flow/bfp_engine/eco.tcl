@@ -696,11 +696,12 @@ if {$step eq "touch"} {
 
 # A copy of an extraction without the given nets, whose wires are gone, so
 # that they keep their placement estimate when the copy is read. Names in
-# the file are those of its name map, with '\/' for the hierarchy.
+# the file are those of its name map; '\/' in them and in the database's
+# names (the tree builder's) is taken as '/'.
 proc spef_without {spef nets copy} {
   set dropped [dict create]
   foreach net $nets {
-    dict set dropped [$net getName] 1
+    dict set dropped [string map {"\\/" /} [$net getName]] 1
   }
   set in  [open $spef]
   set out [open $copy w]
@@ -843,8 +844,13 @@ proc tile_clock_pins {block pins} {
 # earlier at SS than round the channels, and 17 of its inputs (cfg_seed[7]
 # the worst) missed setup by up to 74.8 ps. Delay buffers go in front of
 # the tile's clock buffer, one at a time, until the pin comes within half
-# a buffer of the tree stage's target, the registers' mean less the tile's
-# insertion delay. Returns the number of buffers.
+# a buffer of target, its arrival on the routed extraction before. The
+# tile's own tree then takes a sharper edge: in flat timing of
+# engine-eco-10, u_tile_3's clock reached the tile's root buffer with
+# 392.6 ps of slew, 130.5 ps after the clock buffer's output, and that
+# root buffer took 72.3 ps (u_tile_3/peak/norm_peak[2] into
+# u_normalizer/norm_shift[1], -30.1 ps at SS). Returns the number of
+# buffers.
 proc restore_tile_clock {block iterm target} {
   set tile   [$iterm getInst]
   set buffer ""
@@ -874,6 +880,86 @@ proc restore_tile_clock {block iterm target} {
   utl::info FLW 908 "eco: [$tile getName]/clk from [format %.1f $before] to\
     [format %.1f [pin_arrival $tile clk]] ps for [format %.1f $target] ps, $added delay buffers"
   return $added
+}
+
+# Late port registers beside their leaf driver's driver
+# On engine-eco-10, u_load_unit/rows_high[128], [130] and [132] stood 2 to
+# 6 um from clkbuf_1_1_0_u_load_unit/high_clock, but on the leaf of
+# clkbuf_leaf_1, 48 um above them: their clock went up to that buffer and
+# back, and they came 50.9 ps after the registers' mean at FF, over the
+# port-register bar of 46.9 ps. A port register more than tolerance after
+# the mean, nearer its leaf driver's driver than half its distance to the
+# leaf driver, moves with the other registers of its leaf that stand so to
+# a clone of the leaf driver at their middle, on the leaf driver's input.
+# Returns the clones.
+proc rehang_late_port_registers {block root tolerance} {
+  set mean   [mean_arrival [domain_registers $block $root] CLK]
+  set leaves [dict create]
+  foreach instance [port_registers $block $root] {
+    set arrival [pin_arrival $instance CLK]
+    if {$arrival eq "" || $arrival - $mean <= $tolerance} {
+      continue
+    }
+    set leaf [driver_of [[$instance findITerm CLK] getNet]]
+    if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  set clones {}
+  foreach leaf [dict values $leaves] {
+    set upper [driver_of [[$leaf findITerm A] getNet]]
+    if {$upper eq "NULL"} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$upper getLocation] upper_x upper_y
+    set near {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match SDF* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      if {2 * (abs($x - $upper_x) + abs($y - $upper_y)) < abs($x - $leaf_x) + abs($y - $leaf_y)} {
+        lappend near $iterm
+      }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    set xs [lmap iterm $near {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $near {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set name "[$leaf getName]_near"
+    set clone [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net   [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+    [$clone findITerm Y] connect $net
+    foreach iterm $near {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[nearest_row_place $block [$clone getMaster] $x $y]
+    $clone setPlacementStatus PLACED
+    lappend clones $clone
+    utl::info FLW 909 "eco: [llength $near] registers of [$leaf getName] moved to $name beside\
+      [$upper getName]"
+  }
+  return $clones
+}
+
+# Driver instance of a net, or NULL
+proc driver_of {net} {
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return NULL
 }
 
 if {$step eq "mend"} {
@@ -913,6 +999,7 @@ if {$step eq "mend"} {
   set detours [tile_nets $block $violators]
   set clock_pins [tile_clock_pins $block $violators]
   set tile_clocks [lmap iterm $clock_pins {$iterm getNet}]
+  set clock_targets [lmap iterm $clock_pins {pin_arrival [$iterm getInst] clk}]
   foreach net [concat $detours $tile_clocks] {
     $net setDoNotTouch 1
   }
@@ -920,8 +1007,13 @@ if {$step eq "mend"} {
   # Clock leaves over the clock slew limit at TT (60 ps), taken at the slow
   # corner, whose driver stands off the middle of its loads
   set centered [center_clock_leaves $block 60.0 5.0]
+
+  # Late port registers beside their leaf driver's driver, at 35 ps after
+  # the mean as in the touch session's gate move
+  set clones [rehang_late_port_registers $block clk 35.0]
+  set leaves [lmap clone $clones {$block findInst [regsub {_near$} [$clone getName] {}]}]
   set moved_nets {}
-  foreach instance $centered {
+  foreach instance [concat $centered $clones $leaves] {
     foreach iterm [$instance getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $moved_nets} {
@@ -929,10 +1021,11 @@ if {$step eq "mend"} {
       }
     }
   }
-  set unrouted [lsort -unique [concat $detours $tile_clocks $moved_nets]]
-  foreach net $unrouted {
+  set unrouted {}
+  foreach net [lsort -unique [concat $detours $tile_clocks $moved_nets]] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend unrouted $net
     }
   }
   spef_without $spef $unrouted $::env(RESULTS_DIR)/${mend}_before.spef
@@ -942,14 +1035,14 @@ if {$step eq "mend"} {
   est::set_parasitics_src placement
   note "[slack_line detours], [llength $detours] tile nets over the transition limit routed again:\
     [join [lmap net $detours {$net getName}] { }]; [llength $centered] clock leaf drivers moved to\
-    the middle of their loads"
+    the middle of their loads, [llength $clones] leaf drivers cloned beside their driver for late\
+    port registers"
 
   # Tile clocks over the transition limit, routed again with their delay
   # restored
   if {[llength $clock_pins]} {
-    set target [expr {[mean_arrival [domain_registers $block clk] CLK] - $::env(TILE_CLOCK_LATENCY)}]
     set restored 0
-    foreach iterm $clock_pins {
+    foreach iterm $clock_pins target $clock_targets {
       incr restored [restore_tile_clock $block $iterm $target]
     }
     note "[slack_line tile_clock], [llength $clock_pins] tile clocks routed again,\
