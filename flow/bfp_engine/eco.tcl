@@ -750,7 +750,12 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Nets of the given pins that join a tile, but for its clock net
+# Nets of the given pins that join a tile. A tile's clock net is left as
+# it is. On engine-eco-11's extraction (variant r24), u_tile_3's clock
+# (368.5 ps of slew at its pin) was routed again alone and still went round
+# by the channels on M2 and M3, and the three delay buffers that had
+# restored its arrival on the placement estimate then clocked the tile
+# late: its norm_peak outputs missed setup at SS by up to 65.4 ps.
 proc tile_nets {block pins} {
   set nets [dict create]
   foreach pin $pins {
@@ -823,63 +828,6 @@ proc center_clock_leaves {block limit distance} {
       [format %.1f [ord::dbu_to_microns $off]] um to the middle of its [llength $boxes] loads"
   }
   return $moved
-}
-
-# Tile clock pins among the given pins
-proc tile_clock_pins {block pins} {
-  set iterms {}
-  foreach pin $pins {
-    if {[regexp {^(.+)/clk$} $pin -> name]} {
-      set instance [$block findInst $name]
-      if {$instance ne "NULL" && [[$instance getMaster] getName] eq "bfp_tile"} {
-        lappend iterms [$instance findITerm clk]
-      }
-    }
-  }
-  return $iterms
-}
-
-# A tile clock net routed again over the inner tile loses its detour's
-# delay: routed on its placement estimate, u_tile_3's clock came some 75 ps
-# earlier at SS than round the channels, and 17 of its inputs (cfg_seed[7]
-# the worst) missed setup by up to 74.8 ps. Delay buffers go in front of
-# the tile's clock buffer, one at a time, until the pin comes within half
-# a buffer of target, its arrival on the routed extraction before. The
-# tile's own tree then takes a sharper edge: in flat timing of
-# engine-eco-10, u_tile_3's clock reached the tile's root buffer with
-# 392.6 ps of slew, 130.5 ps after the clock buffer's output, and that
-# root buffer took 72.3 ps (u_tile_3/peak/norm_peak[2] into
-# u_normalizer/norm_shift[1], -30.1 ps at SS). Returns the number of
-# buffers.
-proc restore_tile_clock {block iterm target} {
-  set tile   [$iterm getInst]
-  set buffer ""
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isOutputSignal]} {
-      set buffer [$load getInst]
-    }
-  }
-  if {$buffer eq ""} {
-    stop 907 "restore_tile_clock: [$tile getName]/clk has no driver"
-  }
-  set before [pin_arrival $tile clk]
-  set added 0
-  while {$added < 6} {
-    set arrival [pin_arrival $tile clk]
-    if {$arrival eq "" || $arrival >= $target - 7.5} {
-      break
-    }
-    lassign [$buffer getLocation] x y
-    set name "[$tile getName]_clock_eco_$added"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins "[$buffer getName]/A"] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}_net
-    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
-    incr added
-  }
-  utl::info FLW 908 "eco: [$tile getName]/clk from [format %.1f $before] to\
-    [format %.1f [pin_arrival $tile clk]] ps for [format %.1f $target] ps, $added delay buffers"
-  return $added
 }
 
 # Late port registers beside their leaf driver's driver
@@ -995,12 +943,8 @@ if {$step eq "mend"} {
   # every other net's wires held, the same net took 112 um of M6 over the
   # inner tile. They lose their wires and are left out of the extraction,
   # and repair leaves them.
-  set violators [slew_violators]
-  set detours [tile_nets $block $violators]
-  set clock_pins [tile_clock_pins $block $violators]
-  set tile_clocks [lmap iterm $clock_pins {$iterm getNet}]
-  set clock_targets [lmap iterm $clock_pins {pin_arrival [$iterm getInst] clk}]
-  foreach net [concat $detours $tile_clocks] {
+  set detours [tile_nets $block [slew_violators]]
+  foreach net $detours {
     $net setDoNotTouch 1
   }
 
@@ -1022,7 +966,7 @@ if {$step eq "mend"} {
     }
   }
   set unrouted {}
-  foreach net [lsort -unique [concat $detours $tile_clocks $moved_nets]] {
+  foreach net [lsort -unique [concat $detours $moved_nets]] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend unrouted $net
@@ -1038,17 +982,6 @@ if {$step eq "mend"} {
     the middle of their loads, [llength $clones] leaf drivers cloned beside their driver for late\
     port registers"
 
-  # Tile clocks over the transition limit, routed again with their delay
-  # restored
-  if {[llength $clock_pins]} {
-    set restored 0
-    foreach iterm $clock_pins target $clock_targets {
-      incr restored [restore_tile_clock $block $iterm $target]
-    }
-    note "[slack_line tile_clock], [llength $clock_pins] tile clocks routed again,\
-      $restored delay buffers in front of them"
-  }
-
   # Slew, setup and hold repair
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   note [slack_line slew]
@@ -1059,7 +992,7 @@ if {$step eq "mend"} {
     -max_buffer_percent 1
   set mended [expr {[mend_hold [expr {10000 * $mend_round}]] - 10000 * $mend_round}]
   note "[slack_line hold], $mended pins given a delay cell"
-  foreach net [concat $detours $tile_clocks] {
+  foreach net $detours {
     $net setDoNotTouch 0
   }
 

@@ -59,9 +59,11 @@ $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 # whole die on the repaired database, and the fillers, each a session of
 # its own, from the detailed route's 5_2_route.odb to 5_4_eco.odb; then a
 # second round on that routed database's extraction (touch, reroute,
-# refinish), to 5_5_touch.odb; then a mend round (mend, mendroute,
-# mendfinish) that routes only the nets that it changes, to 5_6_mend.odb,
-# which then stands as 5_route.odb for the finish stage.
+# refinish), to 5_5_touch.odb; then ENGINE_MEND_ROUNDS mend rounds (mend,
+# mendroute, mendfinish), each of which routes only the nets that it
+# changes, to 5_6_mend.odb, 5_7_mend.odb and so on. The last stands as
+# 5_route.odb for the finish stage.
+ENGINE_MEND_ROUNDS ?= 1
 ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
 ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.tcl clock_trim.tcl \
@@ -71,10 +73,15 @@ ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.
 engine-eco: $(ENGINE_RESULTS)/5_route.odb
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS)
 	mkdir -p $(ENGINE_OUT)
-	for step in repair route finish touch reroute refinish mend mendroute mendfinish; do \
+	for step in repair route finish touch reroute refinish; do \
 	  ECO_STEP=$$step $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step || exit 1; \
 	done
-	cp $(ENGINE_RESULTS)/5_6_mend.odb $(ENGINE_RESULTS)/5_route.odb
+	for round in $$(seq $(ENGINE_MEND_ROUNDS)); do \
+	  for step in mend mendroute mendfinish; do \
+	    ECO_STEP=$$step MEND_ROUND=$$round $(ECO_RUN) RUN_LOG_NAME_STEM=5_$$((5 + round))_mend_$$step || exit 1; \
+	  done; \
+	done
+	cp $(ENGINE_RESULTS)/5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend.odb $(ENGINE_RESULTS)/5_route.odb
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
