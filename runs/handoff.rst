@@ -335,10 +335,25 @@ supply vias), in the GDS (2,288 engine shapes, 20,375 via-cell shapes,
 tiles included) and in the LEF (1,890 obstruction bars). Every planted
 fault was caught again.
 
-11 Not run, open
+11 Sixth run (handoff-6)
+========================
+
+``make handoff HANDOFF_THREADS=2`` ran again on engine-eco-11, which then
+took engine-eco-10's place in the base folders, and tile-route-3, and
+ended with status 0 in about 12 minutes. Every view was written and read
+back: the engine's Liberty views differ from the netlist's own timing by
+0.6 ps at most on 14 port paths, and its SDC times its netlist at -7.2 /
++24.3 ps (setup / hold at SS in func), as sign-off did, and +114.8 /
++28.3 ps in shift. The reserved-track check found no M7 shape closer than
+0.048 um in the database (2,097 signal wires, 4,243 signal vias, 16,254
+supply vias), in the GDS (2,349 engine shapes, 20,497 via-cell shapes,
+tiles included) and in the LEF (1,890 obstruction bars). Every planted
+fault was caught again.
+
+12 Not run, open
 ================
 
-* The views rest on engine-eco-10 and tile-route-3. The engine is not
+* The views rest on engine-eco-11 and tile-route-3. The engine is not
   signed off (doc/integration.rst, section 12).
 * The tile views that the engine's flow and sign-off read
   (build/tile/base/abstract) were written anew from tile-route-3's routed

@@ -60,6 +60,8 @@ engine-eco-9    ECO touch    +20.3 ps  +1.6 ps   0            n/a       n/a
 engine-drt-9    detailed     -29.8 ps  -15.5 ps  0 (router)   0         4,309 um2
 engine-eco-10   ECO touch    +20.4 ps  +1.4 ps   0            n/a       n/a
 engine-drt-10   detailed     -20.6 ps  -15.0 ps  0 (router)   0         4,293 um2
+engine-eco-11   ECO mend     +20.5 ps  +3.0 ps   0            n/a       n/a
+engine-drt-11   detailed     -7.2 ps   +8.8 ps   0 (router)   0         4,302 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -129,8 +131,12 @@ second round (touch) on engine-eco-8's routed database, read the same
 way, and engine-drt-9 its detailed route of the whole die, with the
 figures of its sign-off run (section 18). engine-eco-10 and
 engine-drt-10 are the touch round of the current scripts on another copy
-of engine-eco-8's routed database (section 18.4); engine-eco-10 stands in
-the base folders.
+of engine-eco-8's routed database (section 18.4). engine-eco-11 is the
+first mend round on engine-eco-10's routed database, which keeps every
+unchanged net's wires, read the same way, and engine-drt-11 its detailed
+route of the changed nets, with the figures of its sign-off run (section
+19.2); engine-eco-11 stands in the base folders. A second mend round on it
+(variant r24, section 19.3) was worse and has no row.
 
 2 Records
 =========

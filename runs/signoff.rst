@@ -261,7 +261,55 @@ corners and modes pass (setup +119.4 ps at TT, hold +7.3 ps at TT and
 ``make check-flat-timing-bad`` and ``make check-netlist-passes-bad``
 rejected every planted fault.
 
-11 Own checks
+11 Engine, first mend round (engine-eco-11)
+===========================================
+
+**SIGNOFF OPEN bfp_engine** on engine-eco-11, the first mend round on
+engine-eco-10's routed database (variant r23, copied into the base
+folders over engine-eco-10's final files; ``signoff run
+signoff/bfp_engine.toml -j 10 --record``, about 34 minutes), with
+tile-route-3's views and layout: 26 checks passed, and slack, clocks and
+electrical are open under their rows. The run wrote its figures to
+``runs/signoff.csv`` in place of engine-eco-10's. Routing, DRC (0 marks on
+208 windows), LVS, equiv, rtl, gatesim, bench, coverage, mutants (28 of
+30 and 19 of 20), power (211.4 mW on the workload, 193.1 mW of it in the
+macros) and static IR drop (VSS 0.99%, VDD 0.97%) pass. Cell area is
+4,301.7 um2 and wire length 967,180 um. The open checks are given in the
+following table.
+
+================================= ================== ==================
+Check                             engine-eco-10      engine-eco-11
+================================= ================== ==================
+Setup at SS                       -20.6 ps, 5 ends   -7.2 ps, 2 ends
+Hold at FF                        -15.0 ps, 6 ends   +8.8 ps
+Hold at FF on hclk paths          +9.8 ps            +10.2 ps
+Pins over the transition limit    49 (SS)            13 (SS)
+Port-register skew at SS, TT, FF  44.3, 46.5, 50.9   44.1, 46.3, 50.7
+Clock-pin slew at TT              69.1 ps, 2 pins    51.9 ps, passes
+================================= ================== ==================
+
+The two setup misses are load-stream port paths into the load unit's
+upper rows (ld_data[219] into rows_high[216], -7.2 ps). The skew misses
+at FF are the three upper row registers whose leaf driver stands 48 um
+away (rows_high[128], 50.7 ps against 46.9 ps). ``engine_route.rst``,
+section 19.2, has the build.
+
+The own checks ran on it with tile-route-3: utilization and channels
+(widest channel 12.000 um), SLVT share (engine 1.48%), reserved M7
+tracks, scan shift on every chain, operand latency (4 cycles), four-state
+reset and the netlist passes (4 runs bit for bit against the model) pass.
+Flat timing (``make check-flat-timing``) fails: setup -23.6 ps at SS in
+func on 23 endpoints, u_tile_3's norm_peak outputs into the normalizer,
+which pass with the tile's Liberty view, and hold -5.4 ps at FF on 4
+endpoints in both modes, inside u_tile_3 and u_tile_7; the other corners
+and modes pass (setup +118.2 ps at TT, hold +7.8 ps at TT and +22.2 ps at
+SS). In the flat setup path, u_tile_3's clock reaches the tile's root
+buffer with 380.3 ps of slew, 126.4 ps after the clock buffer's output,
+since its route goes round by the channels. The planted faults of the own
+checks were last run on engine-eco-10 (section 10), not on this build;
+handoff-6's own planted faults were caught again.
+
+12 Own checks
 =============
 
 ============================= ======================================== ==========================
