@@ -297,6 +297,41 @@ proc route_globally {} {
     {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
+# Slew, setup and hold repair on the extraction, the changed nets on their
+# placement estimate. Hold repair keeps 5 ps of setup slack: without it,
+# setup at SS went from +20.4 to +0.2 ps on engine-eco-10's estimate. The
+# delay cells of mend_hold are numbered from first.
+proc repair_on_extraction {first} {
+  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  note [slack_line slew]
+  repair_setup
+  note [slack_line setup]
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
+    -max_buffer_percent 1
+  set mended [expr {[mend_hold $first] - $first}]
+  note "[slack_line hold], $mended pins given a delay cell"
+}
+
+# New and changed cells legalized, and the changed nets without their
+# wires, routed globally; returns the changed nets
+proc settle_changes {block cells_before nets_before moved} {
+  lassign [legalize_changes $block $cells_before $moved] spread placed
+  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
+  lassign $counts added resized threshold removed
+  note "cells      $added added ($spread given room elsewhere), $resized resized\
+    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
+  foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "[slack_line placed] with the changed nets on their placement estimate"
+  note_worst_ends
+  route_globally
+  return $changed_nets
+}
+
 # Every signal net loses its wires; returns how many had them
 proc unroute_all {block} {
   set unrouted 0
@@ -655,38 +690,15 @@ if {$step eq "touch"} {
   note "[slack_line trade], $traded delay cells made faster, $split leaves split,\
     [llength $advanced] gates clocked a trunk step earlier"
 
-  # Slew, setup and hold repair on the extraction
-  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  note [slack_line slew]
-  repair_setup
-  note [slack_line setup]
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-  # Hold repair keeps 5 ps of setup slack: without it, setup at SS went
-  # from +20.4 to +0.2 ps on the estimate.
-  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
-    -max_buffer_percent 1
-  set mended [expr {[mend_hold [expr {1000 * $round}]] - 1000 * $round}]
-  note "[slack_line hold], $mended pins given a delay cell"
-
-  lassign [legalize_changes $block $cells_before $moved] spread placed
-  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
-  lassign $counts added resized threshold removed
-  note "cells      $added added ($spread given room elsewhere), $resized resized\
-    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
+  # Slew, setup and hold repair
+  repair_on_extraction [expr {1000 * $round}]
 
   # The changed nets lose their wires and are routed globally; every other
   # net keeps its guides. A detailed route of engine-eco-8 with only the
   # changed nets unrouted held 705,142 marks at a fifth of its first pass
   # and was stopped, so every net then loses its wires, as in the repair
   # session, and the next session routes the whole die again.
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  note "[slack_line placed] with the changed nets on their placement estimate"
-  note_worst_ends
-  route_globally
+  set changed_nets [settle_changes $block $cells_before $nets_before $moved]
   note "nets       [llength $changed_nets] changed nets routed globally, [unroute_all $block] more lose their wires"
 }
 
@@ -983,35 +995,14 @@ if {$step eq "mend"} {
     port registers"
 
   # Slew, setup and hold repair
-  repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  note [slack_line slew]
-  repair_setup
-  note [slack_line setup]
-  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-  repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 5 \
-    -max_buffer_percent 1
-  set mended [expr {[mend_hold [expr {10000 * $mend_round}]] - 10000 * $mend_round}]
-  note "[slack_line hold], $mended pins given a delay cell"
+  repair_on_extraction [expr {10000 * $mend_round}]
   foreach net $detours {
     $net setDoNotTouch 0
   }
 
-  lassign [legalize_changes $block $cells_before $centered] spread placed
-  lassign [changes_since $block $cells_before $nets_before] counts changed_nets
-  lassign $counts added resized threshold removed
-  note "cells      $added added ($spread given room elsewhere), $resized resized\
-    ($threshold in threshold voltage only), $removed removed, $placed placed anew"
-
   # Only the changed nets lose their wires. The detailed router then takes
   # up, in its first three passes, only the nets without wires.
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  note "[slack_line placed] with the changed nets on their placement estimate"
-  note_worst_ends
-  route_globally
+  set changed_nets [settle_changes $block $cells_before $nets_before $centered]
   set kept 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
