@@ -136,7 +136,9 @@ first mend round on engine-eco-10's routed database, which keeps every
 unchanged net's wires, read the same way, and engine-drt-11 its detailed
 route of the changed nets, with the figures of its sign-off run (section
 19.2); engine-eco-11 stands in the base folders. A second mend round on it
-(variant r24, section 19.3) was worse and has no row.
+(variant r24, section 19.3) was worse, and the current scripts' second
+round (variant r25, section 19.4) has had only a partial sign-off; neither
+has a row.
 
 2 Records
 =========

@@ -84,7 +84,10 @@ Open, in signoff/pending or below:
   r24) also took the port-register skew to a pass at every corner and
   the slew pins to 4, but a new route of u_tile_3's clock with delay
   buffers clocked that tile late (setup -65.4 ps); that step was taken
-  out, and the current scripts' mend round has not been signed off.
+  out. The current scripts' mend round, run as a second round on
+  engine-eco-11 (variant r25, partial sign-off only), passes the clock
+  checks and leaves one setup miss (-14.6 ps at SS), one hold miss (-1.2
+  ps at FF) and 8 slew pins (runs/engine_route.rst, section 19.4).
 - Release 1.0 waits for a signed-off engine. The hand-off views
   (handoff-6) carry the engine's sign-off misses.
 
