@@ -145,6 +145,14 @@ export POST_CTS_REPAIR_ARGS   = -max_buffer_percent 100
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
 
+# The mend rounds repair setup at the tiles' edges with this much more
+# margin (eco.tcl, tile_edge_margin): the tile's view was 43 to 45 ps
+# optimistic against flat timing of engine-eco-12 on inputs behind a slow
+# edge, and u_tile_7's clock, routed again straight, takes about 20 ps more
+# from its inputs there (the tile's first clock buffer took 55.7 ps behind
+# the slow edge, and 35.9 ps in u_tile_3 behind a straight wire).
+export TILE_EDGE_MARGIN      ?= 55
+
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------

@@ -29,7 +29,8 @@ set databases [dict create \
   refinish   [list ${touch}_route.odb ${touch}.odb] \
   mend       [list $mended_before ${mend}_edit.odb] \
   mendroute  [list ${mend}_edit.odb ${mend}_route.odb] \
-  mendfinish [list ${mend}_route.odb ${mend}.odb]]
+  mendfinish [list ${mend}_route.odb ${mend}.odb] \
+  trade      [list ${mend}.odb ${mend}_trade.odb]]
 lassign [dict get $databases $step] input output
 
 load_design $input 5_1_grt.sdc
@@ -96,8 +97,8 @@ proc slack_line {label} {
 }
 
 # Failing endpoints and their slack, or one pin's worst slack
-proc report_ends {delay corner {pin ""}} {
-  set target [expr {$pin eq "" ? [list -slack_max 0 -group_path_count 200] : [list -to [get_pins $pin]]}]
+proc report_ends {delay corner {pin ""} {slack_max 0}} {
+  set target [expr {$pin eq "" ? [list -slack_max $slack_max -group_path_count 200] : [list -to [get_pins $pin]]}]
   set command [list report_checks -path_delay $delay -scenes $corner -endpoint_path_count 1 \
                  -format end {*}$target]
   with_output_to_variable listing $command
@@ -706,9 +707,9 @@ proc path_delay_cells {pin} {
 # Both are timed in the functional view (scan_en low), since a change of
 # case analysis times the whole die again; hold repair afterwards works in
 # the flow's view.
-proc trade_hold_for_setup {margin hold_margin} {
+proc trade_hold_for_setup {margin hold_margin {ends_below 0}} {
   set_case_analysis 0 [get_ports scan_en]
-  set ends [report_ends max slow]
+  set ends [report_ends max slow "" $ends_below]
   set swapped 0
   foreach {pin slack} $ends {
     set cells [path_delay_cells $pin]
@@ -932,8 +933,28 @@ proc wire_round_about {net} {
     return 0
   }
   set span [pin_span $net]
-  set length [$wire getLength]
+  set length [wire_length $wire]
   return [expr {$length > 1.5 * $span && $length > $span + [ord::microns_to_dbu 10]}]
+}
+
+# Centre-line length of a net's wire segments, vias left out, in database
+# units. dbWire getLength hands Tcl a pointer, not a number.
+proc wire_length {wire} {
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set shape  [odb::dbWirePathShape]
+  set length 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        continue
+      }
+      set length [expr {$length + abs([$box getDX] - [$box getDY])}]
+    }
+  }
+  return $length
 }
 
 # Half perimeter of a net's pins, in database units
@@ -949,18 +970,80 @@ proc pin_span {net} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Tile clock pins among the given pins
+# Tile clock pins among the given pins, and those whose clock net goes
+# round. In flat timing of engine-eco-12, u_tile_7's clock, 179 um of wire
+# round the channels for 107 um of pins, reached the tile's first buffers
+# with 289 ps of slew; the view's single-valued arcs do not see that edge,
+# and the tile's own tree then missed hold by 2.6 ps at FF
+# (operands/step_first into t2_first), its branches parting inside the
+# tile behind the one slow wire.
 proc tile_clock_pins {block pins} {
   set iterms {}
-  foreach pin $pins {
-    if {[regexp {^(.+)/clk$} $pin -> name]} {
-      set instance [$block findInst $name]
-      if {$instance ne "NULL" && [[$instance getMaster] getName] eq "bfp_tile"} {
-        lappend iterms [$instance findITerm clk]
-      }
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne "bfp_tile"} {
+      continue
+    }
+    set iterm [$instance findITerm clk]
+    if {"[$instance getName]/clk" in $pins || [wire_round_about [$iterm getNet]]} {
+      lappend iterms $iterm
     }
   }
   return $iterms
+}
+
+# Setup margin at the tiles' edges for the repair that follows: the
+# clock's setup uncertainty and margin on each tile's clock pin, which
+# times every tile input, and on the clock pins of the registers that
+# capture a tile output within margin of the repair's target. The tile's
+# view has single-valued setup arcs taken with a sharp edge at the pin; in
+# flat timing of engine-eco-12, u_tile_7/cfg_seed[0] met setup by 33.1 ps
+# in the view and missed it by 12.1 ps flat, through an input hold buffer
+# that took 154.7 ps behind the engine's 153 ps edge; u_tile_7/norm_peak[0]
+# into u_normalizer/norm_shift[1] met by 31.5 ps and missed by 11.5 ps.
+# Returns the pins, for unset_clock_uncertainty after the repair.
+proc tile_edge_margin {block margin} {
+  set channel [open $::env(POST_CTS_SDC) r]
+  set sdc [read $channel]
+  close $channel
+  if {![regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk\]} $sdc -> uncertainty]} {
+    stop 921 "tile_edge_margin: no setup uncertainty of clk in $::env(POST_CTS_SDC)"
+  }
+  set pins {}
+  set captures 0
+  set captured [dict create]
+  set limit [expr {$margin + $::env(SETUP_SLACK_MARGIN) + 10}]
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne "bfp_tile"} {
+      continue
+    }
+    lappend pins [get_pins "[$instance getName]/clk"]
+    foreach output [get_pins "[$instance getName]/*"] {
+      if {[get_property $output direction] ne "output"} {
+        continue
+      }
+      set slack [get_property $output slack_max]
+      if {![string is double -strict $slack] || $slack >= $limit} {
+        continue
+      }
+      foreach path [find_timing_paths -through $output -path_delay max -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet "[get_full_name [$end instance]]/CLK"]
+        if {[llength $clock_pin] && ![dict exists $captured [get_full_name $clock_pin]]} {
+          dict set captured [get_full_name $clock_pin] 1
+          lappend pins $clock_pin
+          incr captures
+        }
+      }
+    }
+  }
+  set_clock_uncertainty -setup [expr {$uncertainty + $margin}] $pins
+  note "margin     [format %.0f $margin] ps of setup at [expr {[llength $pins] - $captures}] tile clock pins\
+    and at $captures registers that capture a tile output within [format %.0f $limit] ps"
+  return $pins
 }
 
 # A tile clock net routed again over the inner tile loses its detour's
@@ -1140,6 +1223,42 @@ proc driver_of {net} {
   return NULL
 }
 
+# ----------------------------------------------------------------------------
+# Trade session
+# ----------------------------------------------------------------------------
+
+# The last mend round's routed database, with delay cells on paths within
+# the setup margin stepped to a faster threshold voltage of the same cell
+# while hold through them keeps its margin. Only BUFx2 steps, whose three
+# flavours share one footprint and pin shapes, so every wire stands and the
+# database is written without a route. The fifth mend round (variant r29)
+# ended with ld_data[189] into u_load_unit/rows_low[184] at +6.8 ps on this
+# extraction and -1.9 ps at sign-off, behind two BUFx2 of hold repair at
+# R threshold voltage.
+if {$step eq "trade"} {
+  set spef $::env(RESULTS_DIR)/[file rootname $input]_after.spef
+  estimate_parasitics -placement
+  read_spef $spef
+  note "parasitics $spef read"
+  note [slack_line before]
+  set masters_before [dict create]
+  foreach instance [$block getInsts] {
+    dict set masters_before [$instance getName] [$instance getMaster]
+  }
+  set ::hold_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+  set margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}]
+  set traded [trade_hold_for_setup $margin $::env(HOLD_SLACK_MARGIN) $margin]
+  foreach instance [$block getInsts] {
+    set old [dict get $masters_before [$instance getName]]
+    set new [$instance getMaster]
+    if {$old ne $new && ([$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight])} {
+      stop 922 "trade: [$instance getName] changed footprint from [$old getName] to [$new getName]"
+    }
+  }
+  note "[slack_line trade], $traded delay cells made faster in threshold voltage only"
+  note_worst_ends
+}
+
 if {$step eq "mend"} {
   source $::env(ENGINE_DIR)/clock_tree.tcl
   source $::env(ENGINE_DIR)/clock_trim.tcl
@@ -1232,8 +1351,12 @@ if {$step eq "mend"} {
       $restored delay buffers in front of them"
   }
 
-  # Slew, setup and hold repair
+  # Slew, setup and hold repair, with a margin at the tiles' edges
+  set margin_pins [tile_edge_margin $block $::env(TILE_EDGE_MARGIN)]
+  note "[slack_line margin] with the tile edge margin"
   repair_on_extraction [expr {10000 * $mend_round}]
+  unset_clock_uncertainty -setup $margin_pins
+  note "[slack_line unmargined] without the tile edge margin"
   foreach net [concat $detours $tile_clocks] {
     $net setDoNotTouch 0
   }

@@ -61,13 +61,16 @@ $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 # second round on that routed database's extraction (touch, reroute,
 # refinish), to 5_5_touch.odb; then ENGINE_MEND_ROUNDS mend rounds (mend,
 # mendroute, mendfinish), each of which routes only the nets that it
-# changes, to 5_6_mend.odb, 5_7_mend.odb and so on. The last stands as
-# 5_route.odb for the finish stage.
-# Four mend rounds made the engine's build (engine-eco-12): the first with
-# commit d24c3bc's session, the second and third with commit d41caf9's and
-# the fourth with commit a537432's; a run from here uses the current session
-# in every round.
-ENGINE_MEND_ROUNDS ?= 4
+# changes, to 5_6_mend.odb, 5_7_mend.odb and so on. A trade session then
+# steps delay cells on paths within the setup margin to a faster threshold
+# voltage of the same footprint, without a route, and its database stands
+# as 5_route.odb for the finish stage.
+# Five mend rounds and the trade session made the engine's build
+# (engine-eco-13): the first round with commit d24c3bc's session, the
+# second and third with commit d41caf9's, the fourth with commit a537432's
+# and the fifth and the trade with this commit's; a run from here uses the
+# current session in every round.
+ENGINE_MEND_ROUNDS ?= 5
 ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
 ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.tcl clock_trim.tcl \
@@ -85,7 +88,9 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS)
 	    ECO_STEP=$$step MEND_ROUND=$$round $(ECO_RUN) RUN_LOG_NAME_STEM=5_$$((5 + round))_mend_$$step || exit 1; \
 	  done; \
 	done
-	cp $(ENGINE_RESULTS)/5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend.odb $(ENGINE_RESULTS)/5_route.odb
+	ECO_STEP=trade MEND_ROUND=$(ENGINE_MEND_ROUNDS) $(ECO_RUN) \
+	  RUN_LOG_NAME_STEM=5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade
+	cp $(ENGINE_RESULTS)/5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade.odb $(ENGINE_RESULTS)/5_route.odb
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
