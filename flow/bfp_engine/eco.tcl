@@ -750,6 +750,67 @@ proc trade_hold_for_setup {margin hold_margin {ends_below 0}} {
   return $swapped
 }
 
+# Cells of the worst setup path to a pin at SS that have a faster
+# threshold voltage of the same cell: combinational cells and buffers at
+# R or L, in path order
+proc path_threshold_cells {pin} {
+  set listing [report_to_text -path_delay max -scenes slow -to [get_pins $pin] -format full]
+  set cells {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {[v^] (\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)} $line -> name base flavour]
+        && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $base] && $name ni $cells} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# Setup on paths within the margin, by threshold voltage alone: each cell
+# of the worst path to such an endpoint steps from R to L to SL while the
+# endpoint is under the margin and hold through the cell at FF keeps
+# hold_margin. Same-footprint swaps leave every wire standing. In flat
+# timing of the fifth mend round (variant r29), u_sequencer's cfg_seed[0]
+# reached u_tile_7's LFSR through BUFx16f and BUFx3 cells at R and L
+# threshold voltage and missed setup by 11.7 ps. Returns the number of steps.
+proc step_path_thresholds {margin hold_margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  set steps 0
+  foreach {pin slack} [report_ends max slow "" $margin] {
+    foreach name [path_threshold_cells $pin] {
+      set instance [get_cells $name]
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]] {
+        if {[get_property $load direction] eq "input"} {
+          lappend loads $load
+        }
+      }
+      while 1 {
+        set setup  [lindex [report_ends max slow $pin] 1]
+        set master [get_property $instance ref_name]
+        if {$setup eq "" || $setup >= $margin || ![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+          break
+        }
+        set faster [expr {$flavour eq "R" ? "${stem}L" : "${stem}SL"}]
+        if {![llength [get_lib_cells -quiet */$faster]]} {
+          break
+        }
+        replace_cell $instance $faster
+        set hold [expr {[llength $loads] ? [through_slack min fast $loads] : ""}]
+        if {$hold eq "" || $hold < $hold_margin} {
+          replace_cell $instance $master
+          utl::info FLW 938 "eco: $name stays $master, setup at $pin $setup ps, hold through $faster '$hold' ps"
+          break
+        }
+        incr steps
+        utl::info FLW 939 "eco: $name from $master to $faster, setup at $pin [format %.1f $setup] ps,\
+          hold through it [format %.1f $hold] ps"
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $steps
+}
+
 # Delay cells in front of a macro pin stand at the pin (load_place). The
 # repair stage of engine-eco-8 put 62 of them at the SRAMs' origins.
 proc move_delay_cells {block distance} {
@@ -1248,6 +1309,15 @@ if {$step eq "trade"} {
   set ::hold_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
   set margin [expr {$::env(SETUP_SLACK_MARGIN) + 10}]
   set traded [trade_hold_for_setup $margin $::env(HOLD_SLACK_MARGIN) $margin]
+  note "[slack_line trade], $traded delay cells made faster in threshold voltage only"
+
+  # The same margin at the tiles' edges as in the mend rounds, with every
+  # cell of a path under it free to step in threshold voltage
+  set margin_pins [tile_edge_margin $block $::env(TILE_EDGE_MARGIN)]
+  note "[slack_line margin] with the tile edge margin"
+  set stepped [step_path_thresholds $margin $::env(HOLD_SLACK_MARGIN)]
+  note "[slack_line stepped] with the tile edge margin, $stepped threshold voltage steps"
+  unset_clock_uncertainty -setup $margin_pins
   foreach instance [$block getInsts] {
     set old [dict get $masters_before [$instance getName]]
     set new [$instance getMaster]
@@ -1255,7 +1325,7 @@ if {$step eq "trade"} {
       stop 922 "trade: [$instance getName] changed footprint from [$old getName] to [$new getName]"
     }
   }
-  note "[slack_line trade], $traded delay cells made faster in threshold voltage only"
+  note "[slack_line trade] without the tile edge margin"
   note_worst_ends
 }
 
