@@ -17,11 +17,11 @@ engine interface, and its design and floorplan in Sinoite-BFP engine
 specification.
 
 Both levels give SIGNOFF PASS: the tile on tile-route-3 and the engine on
-engine-eco-12. The project's own flat timing check across both levels
-still fails; section 12 lists it with every other known limitation and its
-reason. The figures of this datasheet come from the routed databases of the
-runs named beside them: the tile of tile-route-3, the engine of
-engine-eco-12, and their hand-off views of handoff-7. Every figure that
+engine-eco-13, and the project's own flat timing check across both levels
+passes on them. Section 12 lists every known limitation and its reason.
+The figures of this datasheet come from the routed databases of the runs
+named beside them: the tile of tile-route-3, the engine of engine-eco-13,
+and their hand-off views of handoff-8. Every figure that
 names one of these runs will change with the next build.
 
 The outline is given in the following table.
@@ -29,7 +29,7 @@ The outline is given in the following table.
 ============================ ========================================= ==============
 Item                         Value                                     Run
 ============================ ========================================= ==============
-Size                         362.880 x 272.160 um (98,761 um2)         engine-eco-12
+Size                         362.880 x 272.160 um (98,761 um2)         engine-eco-13
 LEF class                    BLOCK                                     handoff-6
 Placement                    R0 or MX (section 5)
 Signal pins                  513, on M5 at the south edge              handoff-6
@@ -87,7 +87,7 @@ recorded in runs/handoff.rst.
 Every signal pin of the engine is a 0.024 x 0.240 um rectangle on M5 at the
 south edge (y = 0), within x = 132.288 to 230.616 um of the macro's left edge.
 The pins are grouped by interface as given in the following table, in the
-engine's LEF of handoff-7.
+engine's LEF of handoff-8.
 
 ================= =================================================== ===== ===================== =======
 Interface         Ports                                               Pins  x (um)                Clock
@@ -121,7 +121,7 @@ engine interface, section 7.
 ---------------
 
 The supply pins are the straps of the engine's two top layers, given in the
-following table from the LEF of handoff-7. Each M8 strap runs the whole
+following table from the LEF of handoff-8. Each M8 strap runs the whole
 width of the macro and each M9 strap nearly its whole height.
 
 ====== ===== ============ ====== ======= ============ =============================
@@ -151,7 +151,7 @@ sign-off on the sustained workload.
 Level      Share   Measured                        Run
 ========== ======= =============================== ==============
 bfp_tile   1.0%    0.28%                           tile-route-3
-bfp_engine 2.0%    VDD 0.97%, VSS 0.99%            engine-eco-12
+bfp_engine 2.0%    VDD 0.97%, VSS 0.99%            engine-eco-13
 Total      3.0%
 ========== ======= =============================== ==============
 
@@ -168,7 +168,7 @@ one square every 16 cycles, is given in the following table.
 ============== ================================================ ==============
 Level          Power                                            Run
 ============== ================================================ ==============
-bfp_engine     211.3 mW, of which 193.1 mW in the 26 macros     engine-eco-12
+bfp_engine     211.4 mW, of which 193.1 mW in the 26 macros     engine-eco-13
 bfp_tile       8.85 mW, of which 2.08 mW in the clock tree      tile-route-3
 ============== ================================================ ==============
 
@@ -201,13 +201,13 @@ x = 0.176 + 0.192 k um, off the SoC's set, and is not supported.
 scripts/check_reserved_tracks.py holds every M7 shape to the 0.048 um rule on
 the routed database, on the GDS with the tiles' layout merged (every M7
 shape of every cell, flattened) and on the LEF's pins and obstructions. The
-results of handoff-7 are given in the following table.
+results of handoff-8 are given in the following table.
 
 ============================= ============ ================= ==========
 Input                         M7 shapes    Closest to a line Result
 ============================= ============ ================= ==========
-Routed database               23,059       0.048 um          pass
-GDS, tiles merged             23,138       0.048 um          pass
+Routed database               23,074       0.048 um          pass
+GDS, tiles merged             23,153       0.048 um          pass
 LEF pins and obstructions     1,890        0.048 um          pass
 ============================= ============ ================= ==========
 
@@ -233,7 +233,7 @@ both clocks run at 100 MHz.
 
 Both clock pins drive the engine's own trees. The mean clock arrival at the
 flip-flops of each clock, from its pin, is given in the following table from
-the read-back of handoff-7 (netlist with SPEF, no derate). The Liberty arcs
+the read-back of handoff-8 (netlist with SPEF, no derate). The Liberty arcs
 include it, since a setup arc is the data path less this arrival and a
 clock-to-output arc starts from the pin. The SoC's clock tree balances the
 engine's port registers by clocking the engine's pin this much earlier than
@@ -242,14 +242,14 @@ its own registers.
 ====== ============= =========== =========== ===========
 Clock  Flip-flops    SS          TT          FF
 ====== ============= =========== =========== ===========
-clk    3,057         584.3 ps    457.3 ps    386.4 ps
-hclk   872           155.8 ps    119.4 ps    99.7 ps
+clk    3,057         585.0 ps    458.0 ps    387.0 ps
+hclk   872           155.9 ps    119.5 ps    99.8 ps
 ====== ============= =========== =========== ===========
 
-Sign-off's clock check, with 5% OCV, gave a mean clock arrival of 678.1 ps
-at clk's port registers at SS, and port-register skew of 41.9 ps at SS,
-41.7 ps at TT and 45.9 ps at FF against a limit of 46.9 ps
-(engine-eco-12).
+Sign-off's clock check, with 5% OCV, gave a mean clock arrival of 678.8 ps
+at clk's port registers at SS, and port-register skew of 42.6 ps at SS,
+41.0 ps at TT and 45.3 ps at FF against a limit of 46.9 ps
+(engine-eco-13).
 
 7 Resets
 ========
@@ -323,16 +323,16 @@ both.
 The read-back compares each view with OpenSTA's timing of the netlist and
 SPEF at the same corner, under the conditions of the model, on 7 inputs
 (setup and hold) and 7 outputs (clock-to-output at 10 fF) of the engine,
-and 5 inputs and 4 outputs of the tile. The largest differences of handoff-7
+and 5 inputs and 4 outputs of the tile. The largest differences of handoff-8
 are given in the following table, and runs/handoff.rst holds every port.
 
 ========== ====== ============================= ================================
 Level      Corner Setup, hold and latest        Earliest clock-to-output, not
                   clock-to-output               modelled
 ========== ====== ============================= ================================
-bfp_engine SS     0.6 ps                        463.3 ps (hrdata[0])
-bfp_engine TT     0.4 ps                        308.6 ps (hrdata[0])
-bfp_engine FF     0.3 ps                        222.4 ps (hrdata[0])
+bfp_engine SS     0.6 ps                        463.1 ps (hrdata[0])
+bfp_engine TT     0.4 ps                        308.4 ps (hrdata[0])
+bfp_engine FF     0.3 ps                        222.2 ps (hrdata[0])
 bfp_tile   SS     0.9 ps                        19.3 ps (norm_peak[5])
 bfp_tile   TT     0.6 ps                        12.8 ps
 bfp_tile   FF     0.4 ps                        9.9 ps
@@ -352,7 +352,7 @@ bfp_engine_func.sdc times the engine at 938 ps and 2.5 ns. In scan shift
 scan_en is held high, both clocks run at 100 MHz, and bfp_engine_shift.sdc
 times it. scan_en is the shift enable and the test enable of every clock
 gate. The eight scan chains are given in the following table from the
-netlist simulation of engine-eco-12.
+netlist simulation of engine-eco-13.
 
 ====== ======= ============ ============================================
 Chain  Clock   Flip-flops   Contents
@@ -397,18 +397,17 @@ No write mask                 The model ORs a write into the old word, so the en
 ====================
 
 The following table lists every known limitation of the hand-off, with its
-reason. The flat timing miss stands in signoff/pending with its figures.
+reason.
 
 ========================================== ================================================================
 Limitation                                 Reason and effect
 ========================================== ================================================================
-Flat timing                                Both levels give SIGNOFF PASS, but the project's flat check with
-                                           the routed tile's netlist gave setup -12.1 ps at SS on 19 paths
-                                           into u_tile_7 and u_tile_3 and out of u_tile_7's norm_peak, and
-                                           hold -2.6 ps at FF on 1 path inside u_tile_7 (engine-eco-12).
-                                           u_tile_7's clock route goes round by the channels between
-                                           tiles, so the tile's tree starts from a 274 ps edge that its
-                                           Liberty view does not model
+Tile view at the engine's edge             The tile's Liberty view has single-valued setup arcs and
+                                           clock-to-output tables by load alone, so it does not see the
+                                           edge at a tile pin; it read 43 to 45 ps optimistic against flat
+                                           timing on engine-eco-12. The engine repairs its tiles' edges
+                                           with 55 ps of margin, and flat timing of engine-eco-13 passes
+                                           with setup +12.7 ps at SS and hold +2.2 ps at FF
 Earliest clock-to-output                   A Liberty output has one table, the latest path's, so the hold of an
                                            SoC register that captures an engine output is optimistic by up
                                            to 463 ps at SS (hrdata[0]) on the Liberty view (section 9)

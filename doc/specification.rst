@@ -451,6 +451,32 @@ count by half, and DOTS is still chosen against 27,000 cells. The flow maps to
 LVT and RVT and uses SLVT only for repair on critical paths, so that the share
 stays at 28% of the cells or less (7,560 in a tile).
 
+The signed-off builds come out above the plan, as given in the following
+table. The measured figure is sign-off's count of the synthesized netlist
+(tile-route-3 and engine-eco-13), which leaves out the SRAM macros and, at
+the top, the tiles.
+
+=========================== ======== ========= ==================
+Level                       Planned  Measured  Difference
+=========================== ======== ========= ==================
+bfp_tile                    27,000   28,486    +1,486 (+5.5%)
+bfp_engine                  16,000   18,521    +2,521 (+15.8%)
+Both, eight tiles and top   232,000  246,409   +14,409 (+6.2%)
+=========================== ======== ========= ==================
+
+The tile's count follows DOTS, which sizes the array in whole steps: DOTS = 2
+gave 19,570 cells and DOTS = 4 gives the count above, the nearer to 27,000.
+Of the tile's 28,486 cells, the four lanes (dot-product arrays and aligners)
+take 16,211, the accumulator 4,876, the rounding 3,073, the peak search
+2,801, the operand registers 1,300 and the LFSR 130. Of the top's 18,521,
+the operand network takes 6,604 (its two side launch registers 2,104 of
+them), the host interface 4,258 (the command queue 3,024 of them, since
+its eight entries are held in flops), the result path 2,145, the load unit
+1,612, the two bank groups 2,429, the normalizer 876, the sequencer 444 and
+the exponent unit 143. These unit figures come from Yosys's statistics of
+the same netlists. No function was cut and no cell was added to reach a
+count.
+
 8.2 Operand-path timing
 -----------------------
 

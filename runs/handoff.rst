@@ -367,19 +367,38 @@ the GDS (2,446 engine shapes, 20,692 via-cell shapes, tiles included) and
 in the LEF (1,890 obstruction bars). Every planted fault was caught again
 (``handoff-bad``).
 
-13 Not run, open
+13 Eighth run (handoff-8)
+=========================
+
+``make handoff HANDOFF_THREADS=3`` ran again on engine-eco-13, which then
+took engine-eco-12's place in the base folders, and tile-route-3, and
+ended with status 0 in about 19 minutes, beside the flat timing check and
+the release bars' sign-off run. Every view was written and read back: the
+engine's Liberty views differ from the netlist's own timing by 0.6 ps at
+most on 14 port paths, and its SDC times its netlist at +8.7 / +24.2 ps
+(setup / hold at SS in func), as sign-off did, and +112.4 / +35.2 ps in
+shift. The mean flip-flop clock arrival of clk is 585.0, 458.0 and 387.0
+ps at SS, TT and FF. The reserved-track check found no M7 shape closer
+than 0.048 um in the database (2,200 signal wires, 4,448 signal vias,
+16,254 supply vias), in the GDS (2,451 engine shapes, 20,702 via-cell
+shapes, tiles included) and in the LEF (1,890 obstruction bars). Every
+planted fault was caught again (``handoff-bad``). A first start of this
+run, beside a second one in the same folders, stopped with status 2 when
+the second rewrote the tool lists under it; it is not counted.
+
+14 Not run, open
 ================
 
-* The views rest on engine-eco-12 and tile-route-3. Both levels give
-  SIGNOFF PASS; the flat timing check across both levels still fails
-  (doc/integration.rst, section 12).
+* The views rest on engine-eco-13 and tile-route-3. Both levels give
+  SIGNOFF PASS, and the flat timing check across both levels passes
+  (doc/integration.rst, section 12, gives its margins).
 * The tile views that the engine's flow and sign-off read
   (build/tile/base/abstract) were written anew from tile-route-3's routed
   database with the script as corrected in section 2.2, one corner a
   session and without a port driver.
 * A Liberty output has one clock-to-output table, the latest path's. The
-  netlist's earliest path is shorter by up to 463.3 ps at SS on the engine
-  and 19.3 ps on the tile (handoff-7). This is printed and not judged.
+  netlist's earliest path is shorter by up to 463.1 ps at SS on the engine
+  and 19.3 ps on the tile (handoff-8). This is printed and not judged.
 * The tile's hand-off views are functional, so the engine's shift paths
   through the tiles are not timed by the SDC read-back. The SDC read-back
   times each mode at SS only.

@@ -64,6 +64,8 @@ engine-eco-11   ECO mend     +20.5 ps  +3.0 ps   0            n/a       n/a
 engine-drt-11   detailed     -7.2 ps   +8.8 ps   0 (router)   0         4,302 um2
 engine-eco-12   ECO mend     +19.7 ps  +2.0 ps   0            n/a       n/a
 engine-drt-12   detailed     +3.3 ps   +10.1 ps  0 (router)   0         4,307 um2
+engine-eco-13   ECO mend     +17.0 ps  +2.0 ps   0            n/a       n/a
+engine-drt-13   detailed     +8.7 ps   +3.9 ps   0 (router)   0         4,309 um2
 =============== ============ ========= ========= ============ ========= ============
 
 tile-place was before the per-lane step-phase copy (RTL commit 9a32099),
@@ -144,7 +146,12 @@ engine-eco-12 is the fourth mend round, on r26, with the session that
 takes the tile nets off their wires for the global route and lays guides
 by hand for a tile clock that still goes round (section 19.7), and
 engine-drt-12 its detailed route, with the figures of its sign-off run,
-SIGNOFF PASS; engine-eco-12 stands in the base folders.
+SIGNOFF PASS. engine-eco-13 is the fifth mend round, on engine-eco-12,
+which also routes again u_tile_7's round-about clock and repairs with
+55 ps of setup margin at the tiles' edges (its figures are those of the
+margined view), and engine-drt-13 its detailed route with the trade
+session's threshold-voltage steps, with the figures of its sign-off run,
+SIGNOFF PASS (section 19.8); engine-eco-13 stands in the base folders.
 
 2 Records
 =========

@@ -369,7 +369,60 @@ bfp_engine** with 30 checks passed, record among them (16 figures within
 record among them (15 figures). Release 1.0 itself is not made: ``make
 signoff`` has not run from a clean clone.
 
-13 Own checks
+13 Engine, fifth mend round and trade (engine-eco-13)
+=====================================================
+
+**SIGNOFF PASS bfp_engine** on engine-eco-13, the fifth mend round and the
+trade session (variant r29, on engine-eco-12), copied into the base
+folders over engine-eco-12's final files (``signoff run
+signoff/bfp_engine.toml -j 10 --record``, 42 minutes), with tile-route-3's
+views and layout: 29 checks passed, and frozen, antenna, rebuilt, faults
+and record had nothing to judge. The run wrote its figures to
+``runs/signoff.csv`` in place of engine-eco-12's. DRC (0 marks on 208
+windows), LVS, equiv, rtl, gatesim, bench, coverage, mutants (28 of 30 and
+19 of 20), power (211.4 mW on the workload, 193.1 mW of it in the macros)
+and static IR drop (VSS 0.99% at u_tile_7, VDD 0.97% at u_tile_4) pass.
+Cell area is 4,309 um2 and wire length 965,877 um.
+
+================================= ================== ==================
+Check                             engine-eco-12      engine-eco-13
+================================= ================== ==================
+Setup at SS                       +3.3 ps            +8.7 ps
+Hold at FF                        +10.1 ps           +3.9 ps
+Setup at SS on hclk paths         +499.4 ps          +499.3 ps
+Hold at FF on hclk paths          +10.2 ps           +10.2 ps
+Pins over the transition limit    none (317.4 ps)    none (317.4 ps)
+Port-register skew at SS, TT, FF  41.9, 41.7, 45.9   42.6, 41.0, 45.3
+Clock-pin slew at TT              51.9 ps            51.9 ps
+Flat setup at SS                  -12.1 ps, 19 ends  +12.7 ps
+Flat hold at FF                   -2.6 ps, 1 end     +2.2 ps
+================================= ================== ==================
+
+The worst setup path is st_ready into the result path's clock gate
+(``u_result_path/u_gate/u_icg_0``, +8.7 ps at SS), the worst hold path
+u_tile_6's result_row[17] into ``u_result_path/writeback_square[401]``
+(+3.9 ps at FF), and the worst slew a far tile input,
+``u_tile_7/op_bus[149]`` at 317.4 ps against 320 ps. Port-register skew is
+45.3 ps at FF against 46.9 ps. ``engine_route.rst``, section 19.8, has the
+build.
+
+The own checks ran on it with tile-route-3 and pass: utilization and
+channels (widest channel 12.000 um), SLVT share (engine 2.18% of logic
+cells, from 1.62%), reserved M7 tracks, scan shift on every chain (8
+chains, 10,048 cycles, no wrong bit), operand latency (4 cycles in 64
+arrivals), four-state reset and the netlist passes (4 runs bit for bit
+against the model, every pass type in both rounding modes). Flat timing
+(``make check-flat-timing``, 44 minutes beside the hand-off and the
+release bars' run) passes in every mode and corner: setup +12.7 ps at SS
+in func (st_ready into the result path's clock gate, then cfg_seed[0] into
+u_tile_7's LFSR at +12.8 ps) and hold +2.2 ps at FF (u_tile_6's
+result_row[17] into ``u_result_path/writeback_square[401]``), with 0
+unconstrained endpoints of 50,396. The flat_timing row left
+signoff/pending, which is now empty. The planted faults of the own checks
+were last run on engine-eco-12 (section 12), whose checking scripts are
+unchanged; handoff-8's own planted faults were caught again.
+
+14 Own checks
 =============
 
 ============================= ======================================== ==========================

@@ -11,20 +11,22 @@ exponent banks, the transpose network, the sequencer and the ports: 256-bit
 load and 128-bit store streams on the compute clock, and AHB-Lite with an
 interrupt on the 400 MHz fabric clock.
 
-![Routed engine (engine-eco-12): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco12_routed.png)
+![Routed engine (engine-eco-13): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco13_routed.png)
 
 Both levels are **signed off**: `signoff run` and `signoff run
 --release` give SIGNOFF PASS on the tile (tile-route-3) and on the
-engine (engine-eco-12), as runs/signoff.rst, section 12, records.
-engine-eco-12 is the ECO stage's fourth mend round (variant r28, section
-19.7 of runs/engine_route.rst): it routed u_tile_3's clock straight over
-u_tile_2 with guides laid by hand, after congestion reports showed that
-the global router counts half the M6 tracks over an inner tile (section
-19.6). Its `signoff run --record` passed 29 checks, with setup +3.3 ps
-at SS, hold +10.1 ps at FF and no pin over the transition limit. Release
-1.0 is not made: the project's flat timing check across both levels
-still fails (setup -12.1 ps at SS), and `make signoff` has not run from
-a clean clone. The list under Status gives what is open.
+engine (engine-eco-13), as runs/signoff.rst, sections 12 and 13, records.
+engine-eco-13 is the ECO stage's fifth mend round and its trade session
+(variant r29, section 19.8 of runs/engine_route.rst, commits 088b468 and
+7a163c7): it routed u_tile_7's clock straight, repaired the tiles' edges
+with 55 ps of setup margin for the gap between the tile's Liberty view and
+flat timing, and stepped 35 cells in threshold voltage on the routed
+database. Its `signoff run --record` passed 29 checks, with setup +8.7 ps
+at SS, hold +3.9 ps at FF and no pin over the transition limit, and the
+project's flat timing check across both levels passes (setup +12.7 ps at
+SS and hold +2.2 ps at FF, every mode and corner). Release 1.0 is not
+made: `make signoff` has not run from a clean clone. The list under
+Status gives what is open.
 
 ## Targets and results
 
@@ -32,17 +34,17 @@ Each figure names the run that gave it; runs/ holds the records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup +3.3 ps at SS, hold +10.1 ps at FF | tile-route-3, engine-eco-12 sign-off |
-| Fabric clock | 2.5 ns | engine setup +499.4 ps at SS, hold +10.2 ps at FF on hclk paths | engine-eco-12 sign-off |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup +8.7 ps at SS, hold +3.9 ps at FF; flat across both levels setup +12.7 ps at SS, hold +2.2 ps at FF | tile-route-3, engine-eco-13 sign-off (commit 7a163c7), make check-flat-timing |
+| Fabric clock | 2.5 ns | engine setup +499.3 ps at SS, hold +10.2 ps at FF on hclk paths | engine-eco-13 sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
-| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-eco-12 and tile-route-3 | signoff --only bench, make check-netlist-passes |
+| Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-eco-13 and tile-route-3 | signoff --only bench, make check-netlist-passes |
 | Tile cells (DOTS nearest 27,000) | 27,000 | 28,486 synthesized | tile-route-3 sign-off |
 | Tile utilization | 58% routed | 57.45% | tile-route-3, own check |
-| Channels between tiles | 12 um at most | 12.000 um | engine-eco-12, own check |
-| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-7 (engine-eco-12) |
-| SLVT share | 28% at most | tile 0.49%, engine 1.62% | tile-route-3, engine-eco-12, own check |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-eco-12 sign-off |
-| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-eco-12 with tile-route-3, make check-latency |
+| Channels between tiles | 12 um at most | 12.000 um | engine-eco-13, own check |
+| Reserved M7 tracks | no engine shape | none closer than 0.048 um on the database, the GDS and the hand-off LEF | handoff-8 (engine-eco-13) |
+| SLVT share | 28% at most | tile 0.49%, engine 2.18% | tile-route-3, engine-eco-13, own check |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.28% (tile-route-2); engine VSS 0.99%, VDD 0.97% | engine-eco-13 sign-off |
+| Operand latency | 5 cycles at most | 4 cycles in simulation of the engine's final netlist with the tile's | engine-eco-13 with tile-route-3, make check-latency |
 | Line and branch coverage | 90% | 100% and 100%, one exclusion | signoff --only coverage |
 | Mutants | 85% and 70% | engine 28 of 30 and 19 of 20; tile 29 of 30 and 16 of 20 | signoff --only mutants |
 
@@ -55,37 +57,41 @@ Closed: the specification and interface (doc/), the reference model and
 its cases, the RTL of both levels, the testbench (lines and branches 100%),
 constraints in functional and shift modes, scan stitching at both levels,
 the tile to GDS with SIGNOFF PASS at 57.45% utilization, the engine to GDS
-with SIGNOFF PASS (engine-eco-12), the tile's views at SS, TT and FF, the
+with SIGNOFF PASS (engine-eco-13), the tile's views at SS, TT and FF, the
 hand-off views of both levels with their read-back checks (`make
-handoff`, handoff-7 in runs/handoff.rst), the integration notes
+handoff`, handoff-8 in runs/handoff.rst), the integration notes
 (doc/integration.rst), the engine's power grid (IR drop and DRC pass), and
 the own checks for utilization and channels, SLVT share, reserved M7
-tracks, scan shift, latency, four-state reset and the netlist passes.
+tracks, scan shift, latency, four-state reset, the netlist passes and flat
+timing across both levels.
 
-Open, in signoff/pending or below:
+Open (signoff/pending is empty):
 
-- Flat timing across both levels (`make check-flat-timing`, an own check)
-  fails on engine-eco-12 with tile-route-3: setup -12.1 ps at SS in func
-  on 19 endpoints, u_sequencer's cfg_seed registers into the LFSRs of
-  u_tile_7 and u_tile_3 and u_tile_7's norm_peak outputs into the
-  normalizer, which pass with the tile's Liberty view, and hold -2.6 ps
-  at FF on 1 path inside u_tile_7. u_tile_7's clock still goes round by
-  the channels (66.1 um of M2 and 107.9 um of M3) and reaches the tile's
-  first buffer with 274.2 ps of slew; the mend round
-  routes a tile clock again only when its pin is over the transition
-  limit, and this one is not. runs/engine_route.rst, section 20, gives
-  the next step.
+- Flat timing passes with small margins (setup +12.7 ps at SS and hold
+  +2.2 ps at FF, every mode and corner). The tile's Liberty view has
+  single-valued setup arcs and clock-to-output tables
+  indexed by load alone, so it does not see the edge that the engine's
+  wires bring to a tile pin; the mend rounds and the trade session repair
+  the tiles' edges with 55 ps of setup margin (`TILE_EDGE_MARGIN`) for
+  that gap, as measured on engine-eco-12. A change of the tile or of the
+  spine's wires needs the flat check again.
 - The ECO stage (`make engine-eco`, part of `engine-final`) repairs on
   the routed extraction and routes the whole die again, mends that
-  routed database in a touch round and routes it again, and then mends it
-  in `ENGINE_MEND_ROUNDS` mend rounds (4), which route only the nets that
-  they change and keep every other net's wires. The recorded build ran
-  its mend rounds with the scripts of three commits (engine.mk says which);
-  a run from here uses the current session in every round and has not
-  been made.
+  routed database in a touch round and routes it again, mends it in
+  `ENGINE_MEND_ROUNDS` mend rounds (5), which route only the nets that
+  they change and keep every other net's wires, and ends with the trade
+  session, which steps cells in threshold voltage without a route. The
+  recorded build ran its mend rounds with the scripts of four commits
+  (engine.mk says which); a run from here uses the current session in
+  every round and has not been made.
 - Release 1.0: `make signoff` has not run from a clean clone, and
-  runs/release.rst is not written. The hand-off views (handoff-7) carry
-  the flat timing miss.
+  runs/release.rst is not written. From the stage times of the recorded
+  runs, the build of both levels from nothing takes about 15 hours on
+  this machine (the tile about 2 hours, the engine to its detailed route
+  about 2.5, the ECO stage's two routes of the whole die about 3, its
+  five mend rounds about 6, and the sign-off runs, hand-off views and
+  own checks about 2), so the run has to be resumed from its build folder
+  to finish.
 
 ## Tools
 
