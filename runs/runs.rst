@@ -200,6 +200,10 @@ and then its sign-off. On commit 8bb7db7 (the ECO stage's second round)
 ``.ci/run`` passed on a clean clone with an empty HOME in 27.0 minutes,
 beside engine-eco-9's detailed route, and on commit c48f486 (the second
 touch round's scripts) in 25.6 minutes, beside engine-eco-9's sign-off
-run. The commits after c48f486 change only records, README,
-signoff/pending, doc/integration.rst and runs/reports, with the excerpt
-script scripts/report_excerpt.py.
+run.
+
+On commit 7a163c7 (the fifth mend round and the trade session of the ECO
+stage) ``.ci/run`` passed on a clean clone with an empty HOME in 31.4
+minutes, beside the engine's release-bars sign-off run and the first
+stages of a build from a clean clone. The commits after 7a163c7 change
+only records, README, doc/ and signoff/pending.

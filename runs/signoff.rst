@@ -422,6 +422,14 @@ signoff/pending, which is now empty. The planted faults of the own checks
 were last run on engine-eco-12 (section 12), whose checking scripts are
 unchanged; handoff-8's own planted faults were caught again.
 
+``signoff run --release``, the release bars, then ran on the engine from
+the same folders (``--out build/signoff/release_engine``, ``-j 8``, 50
+minutes, beside the flat timing check and the hand-off): **SIGNOFF PASS
+bfp_engine** with 30 checks passed, record among them (16 figures within
+2% of runs/signoff.csv). The tile's release run of section 12 stands,
+since tile-route-3 has not changed. Release 1.0 itself is not made:
+``make signoff`` has not run from a clean clone to its end.
+
 14 Own checks
 =============
 
