@@ -418,9 +418,13 @@ in func (st_ready into the result path's clock gate, then cfg_seed[0] into
 u_tile_7's LFSR at +12.8 ps) and hold +2.2 ps at FF (u_tile_6's
 result_row[17] into ``u_result_path/writeback_square[401]``), with 0
 unconstrained endpoints of 50,396. The flat_timing row left
-signoff/pending, which is now empty. The planted faults of the own checks
-were last run on engine-eco-12 (section 12), whose checking scripts are
-unchanged; handoff-8's own planted faults were caught again.
+signoff/pending, which is now empty. On engine-eco-13, ``make
+check-layout-bad`` and ``make check-sim-bad`` rejected every planted fault
+and unreadable input again, and ``make check-netlist-passes-bad`` rejected
+its tile plants before this record was written, with its engine plant
+still running; ``make check-flat-timing-bad`` last ran on engine-eco-12
+(section 12), and the checking scripts are unchanged since. handoff-8's
+own planted faults were caught again.
 
 ``signoff run --release``, the release bars, then ran on the engine from
 the same folders (``--out build/signoff/release_engine``, ``-j 8``, 50

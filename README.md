@@ -30,7 +30,11 @@ Status gives what is open.
 
 ## Targets and results
 
-Each figure names the run that gave it; runs/ holds the records.
+Each figure names the run that gave it; runs/ holds the records. The
+tile's runs are of tile-route-3, built with the scripts of commit 183ef3a,
+and the engine's of engine-eco-13, whose fifth mend round and trade
+session ran with the scripts of commits 088b468 and 7a163c7 (the rounds
+before them with earlier commits, as flow/bfp_engine/engine.mk lists).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
