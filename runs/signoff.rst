@@ -420,11 +420,12 @@ result_row[17] into ``u_result_path/writeback_square[401]``), with 0
 unconstrained endpoints of 50,396. The flat_timing row left
 signoff/pending, which is now empty. On engine-eco-13, ``make
 check-layout-bad`` and ``make check-sim-bad`` rejected every planted fault
-and unreadable input again, and ``make check-netlist-passes-bad`` rejected
-its tile plants before this record was written, with its engine plant
-still running; ``make check-flat-timing-bad`` last ran on engine-eco-12
-(section 12), and the checking scripts are unchanged since. handoff-8's
-own planted faults were caught again.
+and unreadable input again, and so did ``make check-netlist-passes-bad``
+(all four planted faults, the engine's inverted gate among them) and
+``make check-flat-timing-bad`` (u_tile_5 given the engine's parasitics,
+FLAT TIMING FAIL naming that instance), both run on engine-eco-13 after
+this section's sign-off. handoff-8's own planted faults were caught
+again.
 
 ``signoff run --release``, the release bars, then ran on the engine from
 the same folders (``--out build/signoff/release_engine``, ``-j 8``, 50

@@ -13,9 +13,9 @@ interrupt on the 400 MHz fabric clock.
 
 ![Routed engine (engine-eco-13): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco13_routed.png)
 
-Both levels are **signed off**: `signoff run` and `signoff run
---release` give SIGNOFF PASS on the tile (tile-route-3) and on the
-engine (engine-eco-13), as runs/signoff.rst, sections 12 and 13, records.
+`signoff run` and `signoff run --release` give **SIGNOFF PASS** on the
+recorded builds of both levels, the tile (tile-route-3) and the engine
+(engine-eco-13), as runs/signoff.rst, sections 12 and 13, records.
 engine-eco-13 is the ECO stage's fifth mend round and its trade session
 (variant r29, section 19.8 of runs/engine_route.rst, commits 088b468 and
 7a163c7): it routed u_tile_7's clock straight, repaired the tiles' edges
@@ -24,9 +24,11 @@ flat timing, and stepped 35 cells in threshold voltage on the routed
 database. Its `signoff run --record` passed 29 checks, with setup +8.7 ps
 at SS, hold +3.9 ps at FF and no pin over the transition limit, and the
 project's flat timing check across both levels passes (setup +12.7 ps at
-SS and hold +2.2 ps at FF, every mode and corner). Release 1.0 is not
-made: `make signoff` has not run from a clean clone. The list under
-Status gives what is open.
+SS and hold +2.2 ps at FF, every mode and corner). The design counts as
+signed off once one `make signoff` run from a clean clone gives SIGNOFF
+PASS at every level with the own checks passing. That run, release 1.0,
+has not ended, so the design is not yet signed off in that sense. The
+list under Status gives what is open.
 
 ## Targets and results
 
@@ -96,6 +98,13 @@ Open (signoff/pending is empty):
   five mend rounds about 6, and the sign-off runs, hand-off views and
   own checks about 2), so the run has to be resumed from its build folder
   to finish.
+- The global router halves M6 over every tile, because it takes M6 for a
+  transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
+  obstructs M5). Far tile inputs therefore go round by the channels, and
+  the ECO stage's mend rounds repair the slew and timing that this costs.
+  A narrow default via above M6 restored the count at global route in a
+  scratch run, but no build has used it (runs/engine_route.rst, section
+  19.9).
 
 ## Tools
 
