@@ -201,18 +201,36 @@ OWN_CHECKS     := check-utilization check-slvt check-reserved-tracks check-flat-
                   check-scan check-latency check-four-state check-netlist-passes
 OWN_CHECKS_BAD := check-layout-bad check-flat-timing-bad check-sim-bad check-netlist-passes-bad
 
-# Both levels to GDS, sign-off of each, the own checks and the hand-off
-# views. Every step runs, and the target fails if any of them failed.
+# Both levels to GDS, sign-off of each, the hand-off views and the own
+# checks. Every step runs, and the target fails if any of them failed.
+# Each step after the layouts keeps its exit status in SIGNOFF_DONE, so that
+# a run stopped part way resumes at the first step without one. The
+# statuses hold for one content of both final layouts and of the sources
+# (SIGNOFF_DONE/key), and are dropped when that changes.
+SIGNOFF_DONE  = $(BUILD)/signoff_done
+SIGNOFF_STEPS = signoff-tile signoff-engine handoff $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+SIGNOFF_KEY   = { cat $(TILE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.gds; \
+                  find designs flow model rtl scripts signoff tb tests -type f | sort | xargs cat; } \
+                | sha1sum | cut -c1-40
+
 .PHONY: signoff signoff-tile signoff-engine own-checks
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views
 	$(MAKE) engine-final
+	mkdir -p $(SIGNOFF_DONE)
+	key=$$($(SIGNOFF_KEY)); \
+	if [ "$$(cat $(SIGNOFF_DONE)/key 2>/dev/null)" != "$$key" ]; then \
+	  rm -f $(SIGNOFF_DONE)/*; echo $$key > $(SIGNOFF_DONE)/key; \
+	fi
 	status=0; \
-	$(MAKE) signoff-tile   || status=1; \
-	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) handoff        || status=1; \
-	$(MAKE) own-checks     || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ ! -e $(SIGNOFF_DONE)/$$step ]; then \
+	    $(MAKE) $$step; echo $$? > $(SIGNOFF_DONE)/$$step; \
+	  fi; \
+	  echo "signoff: $$step exit status $$(cat $(SIGNOFF_DONE)/$$step)"; \
+	  test "$$(cat $(SIGNOFF_DONE)/$$step)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 signoff-tile:

@@ -5,7 +5,7 @@
 ENGINE_CONFIG   := $(CURDIR)/flow/bfp_engine/config.mk
 ENGINE_SDC      := $(CURDIR)/flow/constraints/bfp_engine.sdc
 ENGINE_VARIANT  ?= base
-ENGINE_CORES    ?= 6
+ENGINE_CORES    ?= 12
 ENGINE_WORK     := $(BUILD)/engine
 ENGINE_RESULTS   = $(ENGINE_WORK)/results/asap7/bfp_engine/$(ENGINE_VARIANT)
 ENGINE_OUT       = $(ENGINE_WORK)/out/$(ENGINE_VARIANT)
@@ -76,20 +76,34 @@ ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT
 ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.tcl clock_trim.tcl \
               final_rc.tcl supply_rules.tcl)
 
+# The stage takes about ten hours, so each session leaves a mark in
+# ECO_DONE when it ends well, and a stopped run resumes at the first session
+# without one. The marks hold for one content of the routed database and
+# the session scripts (ECO_DONE/key), and are dropped when that changes.
+ECO_DONE = $(ENGINE_RESULTS)/eco_done
+ECO_KEY  = cat $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS) | sha1sum | cut -c1-40
+
 .PHONY: engine-eco
 engine-eco: $(ENGINE_RESULTS)/5_route.odb
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS)
-	mkdir -p $(ENGINE_OUT)
+	mkdir -p $(ENGINE_OUT) $(ECO_DONE)
+	key=$$($(ECO_KEY)); \
+	if [ "$$(cat $(ECO_DONE)/key 2>/dev/null)" != "$$key" ]; then \
+	  rm -f $(ECO_DONE)/*; echo $$key > $(ECO_DONE)/key; \
+	fi
+	eco_session() { \
+	  if [ -e $(ECO_DONE)/$$1 ]; then echo "eco: $$1 kept from an earlier run"; return 0; fi; \
+	  ECO_STEP=$$2 MEND_ROUND=$$3 $(ECO_RUN) RUN_LOG_NAME_STEM=$$1 && touch $(ECO_DONE)/$$1; \
+	}; \
 	for step in repair route finish touch reroute refinish; do \
-	  ECO_STEP=$$step $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step || exit 1; \
-	done
+	  eco_session 5_4_eco_$$step $$step 1 || exit 1; \
+	done; \
 	for round in $$(seq $(ENGINE_MEND_ROUNDS)); do \
 	  for step in mend mendroute mendfinish; do \
-	    ECO_STEP=$$step MEND_ROUND=$$round $(ECO_RUN) RUN_LOG_NAME_STEM=5_$$((5 + round))_mend_$$step || exit 1; \
+	    eco_session 5_$$((5 + round))_mend_$$step $$step $$round || exit 1; \
 	  done; \
-	done
-	ECO_STEP=trade MEND_ROUND=$(ENGINE_MEND_ROUNDS) $(ECO_RUN) \
-	  RUN_LOG_NAME_STEM=5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade
+	done; \
+	eco_session 5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade trade $(ENGINE_MEND_ROUNDS) || exit 1
 	cp $(ENGINE_RESULTS)/5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade.odb $(ENGINE_RESULTS)/5_route.odb
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb

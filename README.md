@@ -140,4 +140,12 @@ targets:
 | `make engine-check` | floorplan check of both levels |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
-Build output goes to build/, which may be a link to a cache folder.
+Build output goes to build/, which may be a link to a cache folder. The
+tile's stages run on 8 threads (`NUM_CORES`) and the engine's on 12
+(`ENGINE_CORES`); the thread counts are pinned so that a run repeats
+exactly. `make signoff` takes longer than one working session, and a
+stopped run resumes where it stopped: the flow's stages are files, each
+session of the engine's ECO stage leaves a mark in its results folder, and
+each sign-off, hand-off and own-check step keeps its exit status in
+build/signoff_done. Marks and statuses are dropped when the content of
+their inputs changes.
