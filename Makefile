@@ -80,8 +80,22 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+# The route stage's own 5_route.odb is removed, since the trade's database
+# takes its name.
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	rm -f $(TILE_RESULTS)/5_route.odb
+
+# Threshold voltage steps on the routed extraction (trade.tcl), in an
+# extract session and a trade session
+TRADE_HOOKS = $(CURDIR)/flow/bfp_tile/trade.tcl $(CURDIR)/flow/common/threshold_steps.tcl
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TRADE_HOOKS)
+	for step in extract trade; do \
+	  TRADE_STEP=$$step $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	    RUN_SCRIPT=$(CURDIR)/flow/bfp_tile/trade.tcl RUN_LOG_NAME_STEM=5_4_trade_$$step || exit 1; \
+	done
+	cp $(TILE_RESULTS)/5_4_trade.odb $(TILE_RESULTS)/5_route.odb
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish

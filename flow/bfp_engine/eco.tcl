@@ -77,39 +77,7 @@ proc routed_parasitics {spef} {
   return "routed extraction, every driver with wires annotated ($floating drivers without wires)"
 }
 
-# Worst slack of each kind at each corner: setup in the functional view,
-# hold in the flow's view
-proc slack_line {label} {
-  set_case_analysis 0 [get_ports scan_en]
-  set fields {}
-  foreach corner $::env(CORNERS) {
-    lappend fields [format "setup %s %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]]
-  }
-  lappend fields [format "TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  unset_case_analysis [get_ports scan_en]
-  foreach corner $::env(CORNERS) {
-    lappend fields [format "hold %s %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
-  }
-  lappend fields "slew [sta::max_slew_violation_count], cap [sta::max_capacitance_violation_count]"
-  return "[format %-10s $label] [join $fields {, }]"
-}
-
-# Failing endpoints and their slack, or one pin's worst slack
-proc report_ends {delay corner {pin ""} {slack_max 0}} {
-  set target [expr {$pin eq "" ? [list -slack_max $slack_max -group_path_count 200] : [list -to [get_pins $pin]]}]
-  set command [list report_checks -path_delay $delay -scenes $corner -endpoint_path_count 1 \
-                 -format end {*}$target]
-  with_output_to_variable listing $command
-  set ends {}
-  foreach line [split $listing "\n"] {
-    if {[regexp {^(\S+/\S+)(?: \([^)]*\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> name slack]} {
-      lappend ends $name $slack
-    }
-  }
-  return $ends
-}
+source $::env(COMMON_DIR)/threshold_steps.tcl
 
 # Place for a cell in front of a load pin: the pin itself where the load
 # is a macro, whose origin lies up to 60 um from its pins. On engine-eco-8
@@ -659,30 +627,6 @@ if {$step eq "repair"} {
 set hold_ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
                  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
-# A path report as text. with_output_to_variable returned nothing for a
-# full report and for one through given pins here, so the report goes
-# through a file.
-proc report_to_text {args} {
-  set file $::env(RESULTS_DIR)/eco_paths.rpt
-  report_checks {*}$args > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-# Worst slack of the paths through any of the pins (pin objects)
-proc through_slack {delay corner pins} {
-  set listing [report_to_text -path_delay $delay -scenes $corner -through $pins -format end]
-  set worst ""
-  foreach line [split $listing "\n"] {
-    if {[regexp {^(\S+)(?: \([^)]*\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> name slack]} {
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-
 # Delay cells of hold repair on the worst setup path to a pin at SS
 proc path_delay_cells {pin} {
   set listing [report_to_text -path_delay max -scenes slow -to [get_pins $pin] -format full]
@@ -748,67 +692,6 @@ proc trade_hold_for_setup {margin hold_margin {ends_below 0}} {
   }
   unset_case_analysis [get_ports scan_en]
   return $swapped
-}
-
-# Cells of the worst setup path to a pin at SS that have a faster
-# threshold voltage of the same cell: combinational cells and buffers at
-# R or L, in path order
-proc path_threshold_cells {pin} {
-  set listing [report_to_text -path_delay max -scenes slow -to [get_pins $pin] -format full]
-  set cells {}
-  foreach line [split $listing "\n"] {
-    if {[regexp {[v^] (\S+)/\S+ \((\S+)_ASAP7_75t_(R|L)\)} $line -> name base flavour]
-        && ![regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $base] && $name ni $cells} {
-      lappend cells $name
-    }
-  }
-  return $cells
-}
-
-# Setup on paths within the margin, by threshold voltage alone: each cell
-# of the worst path to such an endpoint steps from R to L to SL while the
-# endpoint is under the margin and hold through the cell at FF keeps
-# hold_margin. Same-footprint swaps leave every wire standing. In flat
-# timing of the fifth mend round (variant r29), u_sequencer's cfg_seed[0]
-# reached u_tile_7's LFSR through BUFx16f and BUFx3 cells at R and L
-# threshold voltage and missed setup by 11.7 ps. Returns the number of steps.
-proc step_path_thresholds {margin hold_margin} {
-  set_case_analysis 0 [get_ports scan_en]
-  set steps 0
-  foreach {pin slack} [report_ends max slow "" $margin] {
-    foreach name [path_threshold_cells $pin] {
-      set instance [get_cells $name]
-      set loads {}
-      foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]] {
-        if {[get_property $load direction] eq "input"} {
-          lappend loads $load
-        }
-      }
-      while 1 {
-        set setup  [lindex [report_ends max slow $pin] 1]
-        set master [get_property $instance ref_name]
-        if {$setup eq "" || $setup >= $margin || ![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
-          break
-        }
-        set faster [expr {$flavour eq "R" ? "${stem}L" : "${stem}SL"}]
-        if {![llength [get_lib_cells -quiet */$faster]]} {
-          break
-        }
-        replace_cell $instance $faster
-        set hold [expr {[llength $loads] ? [through_slack min fast $loads] : ""}]
-        if {$hold eq "" || $hold < $hold_margin} {
-          replace_cell $instance $master
-          utl::info FLW 938 "eco: $name stays $master, setup at $pin $setup ps, hold through $faster '$hold' ps"
-          break
-        }
-        incr steps
-        utl::info FLW 939 "eco: $name from $master to $faster, setup at $pin [format %.1f $setup] ps,\
-          hold through it [format %.1f $hold] ps"
-      }
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  return $steps
 }
 
 # Delay cells in front of a macro pin stand at the pin (load_place). The

@@ -74,7 +74,7 @@ ENGINE_MEND_ROUNDS ?= 5
 ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
 ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.tcl clock_trim.tcl \
-              final_rc.tcl supply_rules.tcl)
+              final_rc.tcl supply_rules.tcl) $(CURDIR)/flow/common/threshold_steps.tcl
 
 # The stage takes about ten hours, so each session leaves a mark in
 # ECO_DONE when it ends well, and a stopped run resumes at the first session
