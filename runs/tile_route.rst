@@ -233,3 +233,65 @@ and the clock latency is 247.5, 189.5 and 157.2 ps at SS, TT and FF against
   place when a chain's last flop is swapped off a synchronizer's first
   stage, which did not arise here. ``make`` therefore builds the ``util``
   variant again from the tree stage.
+
+6 Tile from a clean clone (tile-route-4 and tile-route-5)
+=========================================================
+
+tile-route-3 was built from tile-route-2's placement (section 5), so
+``make tile-final`` had never run from synthesis with the current scripts.
+tile-route-4 is that run, ``make signoff`` from a clean clone of commit
+f30d5d2 at 8 threads, up to the tile's GDS and views in 70 minutes. Its
+netlist is the same as tile-route-3's up to global placement, and repair
+with the slew and capacitance margins then placed it differently. A
+sign-off run of its files (``signoff run signoff/bfp_tile.toml -j 4``, out
+of the release folder) gave SIGNOFF FAIL on slack and record, with every
+other check passing.
+
+::
+
+    FAIL  slack        29 of 30 items passed, 1140 s
+            fail setup/func/SS: -0.003448 ns (at least 0), peak/read_buffer$_DFF_P_/QN
+            to peak/peak_bits[31]$_DFFE_PP_/D; 1 of 5002 endpoints miss
+
+The path runs through a BUFx10 with 100 loads and R cells (an AND2x2 of
+132 ps), and global-route repair had left it at +5.9 ps on its estimate,
+short of its 20 ps margin. The flow had no step after the detailed route.
+
+The tile's route stage now ends with a trade stage (``flow/bfp_tile/
+trade.tcl``, procedures shared with the engine's trade session in
+``flow/common/threshold_steps.tcl``). An extract session writes the
+routed extraction without writing the database, and a trade session
+reads it and steps every cell of the worst path to each endpoint under
+the 20 ps setup margin from R to L to SL, while hold at FF through the
+cell keeps 10 ps. Every step keeps the cell's footprint, so no wire moves
+and no route follows. On tile-route-4's routed database it made 11 steps of 9
+cells, ten on the path to ``peak/peak_bits[31]`` and one on the path to
+``peak_bits[46]``, in 4.5 minutes at 4 threads, and read -3.4 ps before
+and +21.4 ps after at SS, the figures that sign-off then gave. The last
+six steps on the first path gained nothing, because another path to the
+same register had become its worst at +14.1 ps: the stage walks the
+cells of the path that it first found, and only the endpoint's slack
+stops it. The result, finished and streamed, is
+tile-route-5. Its sign-off ran through a copy of the configuration that
+names its files (``-j 4``, 29 minutes).
+
+=============================== ==================== ====================
+Figure                          tile-route-4         tile-route-5
+=============================== ==================== ====================
+Setup WNS, func, SS             -3.4 ps, 1 endpoint  +21.4 ps
+Hold, func, FF                  +6.0 ps              +6.0 ps
+Cell area (sign-off)            3,752.9 um2          3,752.9 um2
+Utilization (own check)         not run              57.43%
+SLVT share (own check)          not run              0.46% of logic cells
+DRC (stock markers left out)    0                    0 (14,928)
+LVS, routing, power grid, IR    pass                 pass
+Power on the workload           8.86 mW              8.86 mW
+Sign-off verdict                FAIL, slack, record  FAIL, record only
+=============================== ==================== ====================
+
+tile-route-5's record failed only because the copy's name has no row in
+``runs/signoff.csv``. Its figures lie within 2% of tile-route-3's row
+(setup +21.4 against +16.4 ps, within 18.8 ps, wire 141,230 against
+140,560 um). The release run builds the tile again with the trade stage
+from a clean clone, and the tile's sign-off of record comes from that run.
+

@@ -128,7 +128,7 @@ targets:
 | Target | Result |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff run` on each, hand-off views, own checks |
-| `make tile-final` | tile to GDS |
+| `make tile-final` | tile to GDS, with the trade stage on the routed extraction (threshold voltage steps on paths within the setup margin, no route) |
 | `make tile-views` | tile LEF and Liberty at SS, TT and FF from the routed tile |
 | `make engine-final` | engine to GDS, with the ECO stage on the routed extraction |
 | `make engine-eco` | the engine to its ECO stage (repair, route and fillers, one touch round on the routed extraction, then the mend rounds) |
