@@ -24,6 +24,8 @@ engine-place    detailed     +45.1 ps  -5.3 ps   0.192 (gpl)  n/a       68,297 u
 tile-route-1    GDS          -15.1 ps  +7.7 ps   0            0         3,919 um2
 tile-route-2    GDS          +5.7 ps   +8.7 ps   0            0         3,810 um2
 tile-route-3    GDS          +16.4 ps  +7.8 ps   0            0         3,754 um2
+tile-route-4    GDS          -3.4 ps   +6.0 ps   0            0         3,753 um2
+tile-route-5    GDS          +21.4 ps  +6.0 ps   0            0         3,753 um2
 engine-cts      clock tree   -252 ps   +10.0 ps  n/a          n/a       n/a
 engine-cts-2    clock tree   -10.6 ps  +10.0 ps  n/a          n/a       n/a
 engine-grt-2    global route -111.5 ps -150 ps   0            n/a       n/a
@@ -90,6 +92,11 @@ tile-route-3 is tile-route-2's placement with the chains stitched again
 along the clock tree and HB delay cells for hold (``tile_route.rst``,
 section 5), 57.45% full. Its sign-off failed only on the record of
 tile-route-2's figures.
+
+tile-route-4 is ``make tile-final`` from a clean clone of commit f30d5d2,
+the first tile built from synthesis with the current scripts, and
+tile-route-5 its routed database through the tile's trade stage
+(``tile_route.rst``, section 6).
 
 engine-cts-4 to engine-cts-7 were trials of the fourth build's tree stage
 (engine_route.rst, section 11); engine-cts-8 is the one that was routed,

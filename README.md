@@ -90,14 +90,15 @@ Open (signoff/pending is empty):
   recorded build ran its mend rounds with the scripts of four commits
   (engine.mk says which); a run from here uses the current session in
   every round and has not been made.
-- Release 1.0: `make signoff` has not run from a clean clone, and
-  runs/release.rst is not written. From the stage times of the recorded
-  runs, the build of both levels from nothing takes about 15 hours on
-  this machine (the tile about 2 hours, the engine to its detailed route
-  about 2.5, the ECO stage's two routes of the whole die about 3, its
-  five mend rounds about 6, and the sign-off runs, hand-off views and
-  own checks about 2), so the run has to be resumed from its build folder
-  to finish.
+- Release 1.0: the release run, `make signoff` from a clean clone of
+  commit 473ff98, is under way and resumes after each stop
+  (runs/release.rst). Its tile is built and equals tile-route-5, which
+  passes sign-off. A first run from commit f30d5d2 showed that the tile
+  built from synthesis by the scripts as they stood missed setup by 3.4
+  ps at SS, since the recorded tile-route-3 had come from an older
+  placement; the tile's trade stage closes that path (+21.4 ps). From the
+  stage times of the recorded runs, the engine's part takes about 13
+  hours.
 - The global router halves M6 over every tile, because it takes M6 for a
   transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
   obstructs M5). Far tile inputs therefore go round by the channels, and
