@@ -93,7 +93,8 @@ Open (signoff/pending is empty):
 - Release 1.0: the release run, `make signoff` from a clean clone of
   commit 473ff98, is under way and resumes after each stop
   (runs/release.rst). Its tile is built and equals tile-route-5, which
-  passes sign-off. A first run from commit f30d5d2 showed that the tile
+  passes sign-off, and its engine has reached the ECO stage's touch round
+  after the first round's detailed route (0 violations). A first run from commit f30d5d2 showed that the tile
   built from synthesis by the scripts as they stood missed setup by 3.4
   ps at SS, since the recorded tile-route-3 had come from an older
   placement; the tile's trade stage closes that path (+21.4 ps). From the
