@@ -268,7 +268,9 @@ hresetn   low           synchronous to hclk, with the  64 clk cycles and 24 hclk
 ========= ============= ============================== ==========================================
 
 Both clocks must run while either reset is asserted, because every register
-resets synchronously. At power-on both resets are asserted together, which
+resets synchronously. Either clock may stop while neither reset is asserted,
+and the bounds in hclk cycles of the engine interface then count from when
+both clocks run again. At power-on both resets are asserted together, which
 clears the crossings. Pushes get ERROR until STATUS.COMPUTE_RESET reads 0.
 After either reset the DMA must drop the remaining beats of an abandoned load
 before the host pushes a new load command, or the new load takes the old

@@ -81,8 +81,8 @@ A mantissa of -128 (0x80) is stored as -127, because eight products of -128
 by -128 overflow the 18-bit product sum.
 
 The engine holds beat 0 and writes the whole square, its eight rows and its
-exponent, in one cycle after beat 1. A pass therefore never reads half a
-square.
+exponent, in one cycle, at most five ``clk`` cycles after beat 1 is accepted.
+A pass therefore never reads half a square.
 
 ``ld_ready`` is high only while a load command is active and the load unit
 can take a beat. Beats offered with no active load are not taken.
@@ -94,8 +94,9 @@ A square is stored as four beats. Beat ``b`` carries row ``2*b`` in
 ``st_data[63:0]`` and row ``2*b+1`` in ``st_data[127:64]``, with elements
 packed as on the load stream. ``st_exponent`` holds the square's exponent on
 all four beats, and ``st_last`` is high on beat 3 only. Once ``st_valid`` is
-high, ``st_data``, ``st_exponent`` and ``st_last`` stay steady until the beat
-is accepted. ``st_ready`` may be held low for any number of cycles.
+high, it stays high, and ``st_data``, ``st_exponent`` and ``st_last`` stay
+steady, until the beat is accepted or a compute reset abandons the store.
+``st_ready`` may be held low for any number of cycles.
 
 3.3 Bank layout
 ---------------
@@ -114,8 +115,9 @@ either reset.
 
 The registers are 32 bits wide at word addresses. Only word transfers
 (``hsize`` = 2) are supported. A transfer of another size gets an ERROR
-response and changes nothing. Reads of an unmapped address return 0, and
-writes to one are ignored with an OKAY response.
+response at any address and changes nothing. Reads of an unmapped address
+return 0. Writes to an unmapped address or to a read-only register are
+ignored with an OKAY response.
 
 ======= ============ ====== ==================================================
 Offset  Name         Access Function
@@ -133,7 +135,10 @@ Offset  Name         Access Function
 0x034   SEED         RW     seed command; a write pushes it
 ======= ============ ====== ==================================================
 
-Every register resets to 0 on ``hresetn``, except ID.
+Bits without a field read 0, except in PASS0 to PASS2, LOAD and SEED, which
+read back every bit as written. In ERROR and IRQ_STATUS, an event in the same
+cycle as a write of 1 to its bit leaves the bit set. Every register resets to
+0 on ``hresetn``, except ID.
 
 4.2 STATUS
 ----------
@@ -148,18 +153,20 @@ Bits      Name          Meaning
 2         COMPUTE_RESET the compute side is in reset or the crossings are
                         being cleared, so pushes get ERROR
 11:8      LEVEL         commands in the queue, 0 to 8, as the fabric side
-                        sees it
+                        sees it, and a command leaves LEVEL at most 4
+                        ``hclk`` cycles after it issues
 ========= ============= =====================================================
 
 BUSY reads 1 in every transfer after a push that got OKAY, until that
 command has completed. It reads 0 at the latest 8 ``hclk`` cycles after the
-last completion.
+last completion. When BUSY reads 0, DONE counts every completed pass.
 
 4.3 ERROR
 ---------
 
 Each bit is set by its event and cleared by writing 1 to it or by
-``hresetn``. IRQ_STATUS.ERROR is set in the same cycle as any of them.
+``hresetn``. Every event also sets IRQ_STATUS.ERROR in the same cycle, even
+when its ERROR bit is already set.
 
 ===== ========== ==============================================================
 Bit   Name       Event
@@ -174,7 +181,7 @@ Bit   Name       Event
 -------------
 
 IRQ_STATUS bit 0 (DONE) is set when a pass whose interrupt flag is set
-completes. Bit 1 (ERROR) is set when any ERROR bit is set. ``irq`` is the OR of
+completes. Bit 1 (ERROR) is set by every event of 4.3. ``irq`` is the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, registered, so it rises one ``hclk`` cycle after
 the cause is set and falls one cycle after the cause is cleared.
 
@@ -226,8 +233,8 @@ PASS2   1          destination group
 PASS2   15:8       destination address
 ======= ========== ========================================================
 
-Other bits are ignored and read back as written. The destination group and
-address are ignored for a pass to the store stream. ``K`` counts elements, so a pass of ``n`` steps has
+Other bits are ignored. The destination group and address are ignored for a
+pass to the store stream. ``K`` counts elements, so a pass of ``n`` steps has
 ``K = 8*n``.
 
 5.2 Pass arithmetic
@@ -320,9 +327,10 @@ at the head of the queue, and so do the commands behind it.
 5.7 Seed command
 ----------------
 
-The SEED word carries the tile index in bits 2 to 0 and the seed in bits 31
-to 16, and its other bits are ignored. The seed replaces the LFSR state of that tile (row) after every
-earlier pass has rounded and before any later pass rounds. A seed of 0 loads
+The SEED word carries the tile index in bits 2 to 0 and the seed in bits 31 to
+16, and its other bits are ignored. The seed replaces the LFSR state of that
+tile (row) after every earlier pass has rounded and before any later pass
+rounds. A seed command completes when it takes effect. A seed of 0 loads
 0xACE1, because the zero state locks the LFSR.
 
 5.8 Throughput
@@ -338,7 +346,8 @@ pass's starts one cycle later.
 
 The tiles hold two accumulator buffers. A pass waits to start while both
 hold unrounded results, so a run of short passes is limited by the result
-drain rather than by the steps.
+drain rather than by the steps. A seed command holds the commands behind it
+until every earlier pass has rounded.
 
 6 Resets
 ========
@@ -358,7 +367,8 @@ pointers start from any value) and the clearing of the crossings.
 ``rst_n`` reaches the compute domain through a synchronizer. While the
 compute side is in reset:
 
-* the pass, loads and stores in progress are abandoned;
+* the pass, loads and stores in progress are abandoned, and a square whose
+  second beat was accepted is written whole or not at all;
 * ``ld_ready`` and ``st_valid`` are low;
 * the compute side discards every queued command, one per cycle;
 * STATUS.COMPUTE_RESET reads 1 and pushes get ERROR;
@@ -372,7 +382,8 @@ load or pass command pushed executes normally.
 
 ``hresetn`` is the fabric domain's synchronous reset, so a transfer in the
 first cycle after it rises is served. It clears every register and the
-interrupt, and DONE then counts from 0. When the compute side observes it:
+interrupt, and DONE then counts from 0. While ``hresetn`` is low, no event
+sets an ERROR or IRQ_STATUS bit. When the compute side observes it:
 
 * queued commands that have not issued are discarded;
 * the active and pending loads and a held beat 0 are abandoned, and
@@ -387,15 +398,17 @@ before the host pushes a new load command.
 6.4 Both resets
 ---------------
 
-When the fabric side sees both resets asserted together, it clears the
-queue pointers and the completion counts on both sides by a request and
-acknowledge handshake, so that either both sides clear or neither does.
-STATUS.COMPUTE_RESET reads 1 and pushes get ERROR until the handshake ends.
-The handshake ends at most 16 ``hclk`` cycles after the later reset is
+When the fabric side sees both resets asserted together, it clears the queue
+pointers and the completion counts on both sides by a request and acknowledge
+handshake, so that either both sides clear or neither does. The joint clear
+also holds DONE at 0, which drops any completion counted since ``hresetn``
+fell. STATUS.COMPUTE_RESET reads 1 and pushes get ERROR until the handshake
+ends. The handshake ends at most 16 ``hclk`` cycles after the later reset is
 released. The fabric side decides from its own view, in which the compute
-reset arrives three to four ``hclk`` cycles after ``rst_n`` falls. Resets that
-overlap for less than that at the pins may therefore give no joint clear, in
-which case each side acts as for a reset alone and nothing is cleared.
+reset arrives after three or four ``clk`` edges and then two or three ``hclk``
+edges, 1.7 to 4.5 ``hclk`` cycles after ``rst_n`` falls. Resets that overlap
+for less than that at the pins may therefore give no joint clear, in which
+case each side acts as for a reset alone and nothing is cleared.
 
 6.5 Pushes and completions near a reset
 ---------------------------------------
