@@ -67,6 +67,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan_en is timed in shift mode only, against both clocks; functional mode
+# holds it low.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 2.5]
+
 # Memories and the hardened tile
 [[macro]]
 name  = "fakeram_256x64"

@@ -22,8 +22,8 @@ sdc  = ["flow/constraints/bfp_tile.sdc"]
 
 # Port budgets
 # The tile's ports face the spine's launch and capture registers, which keep
-# 375 ps of each period for their own clock-to-output and the wire across up
-# to two tile widths.
+# 400 ps of each period for their own clock-to-output and the wire across up
+# to two tile widths (the specification, Operand-path timing).
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
@@ -31,8 +31,8 @@ load_ff = 10.0
 
 [[timing.port]]
 name      = ["op_*", "norm_shift*", "cfg_*", "rst_n", "norm_peak*", "result_*"]
-input_ns  = [0.0, 0.375]
-output_ns = [0.0, 0.375]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
@@ -45,6 +45,13 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
+
+# scan_en is timed in shift mode only; functional mode holds it low. The
+# engine brings it to the tile's pin by 40% of the period.
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
 
 # Scan is added in the layout
 [[inserted]]

@@ -48,20 +48,22 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they carry 10%.
+# The SRAM macros have a typical view only, so they carry 10% on their arcs
+# and on their setup checks (address setup 50 to 55 ps). Hold checks keep the
+# library's 50 ps, which an early derate would lower.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_256x32]
 
 # Scan enable
-# scan_en is held low in functional mode and high in shift mode.
+# scan_en is held low in functional mode. Shift mode leaves it free, so that
+# its paths to every scan enable and clock gate test enable are timed for
+# setup and hold at the 10 ns shift period, together with the chain hops.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# scan_en is held high in shift mode.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -131,10 +133,12 @@ set_input_delay  {*}$fabric  -min 0                     [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric  -max $fabric_chain_budget  [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric  -min 0                     [get_ports {scan_out[7]}]
 
-# In the flow's view scan_en arrives at the compute clock's edge, and its
-# one bound is the exception below, counted from the port.
+# In the flow's view scan_en arrives at both clocks' edges, which gives its
+# paths hold checks. Its setup bound is the exception below, counted from
+# the port.
 if {$mode eq "flow"} {
   set_input_delay {*}$compute 0 [get_ports scan_en]
+  set_input_delay {*}$fabric  0 -add_delay [get_ports scan_en]
 } else {
   set_input_delay {*}$compute -max [expr {0.25 * $compute_period}] [get_ports scan_en]
   set_input_delay {*}$compute -min 0 [get_ports scan_en]
@@ -158,45 +162,44 @@ set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
 # Hold of the asynchronous rst_n is not defined, for the reason above.
 set_false_path -hold -from [get_ports rst_n]
 
-# clk and hclk are asynchronous. Every signal between them enters the
-# first stage of a bfp_sync (Gray queue pointers, Gray status counts, busy,
-# reset observation and the clear handshake), or is a command queue storage
-# word that the compute side reads only two of its cycles after the
+# clk and hclk are asynchronous. Every signal between them enters the data
+# pin of a bfp_sync's first stage (Gray queue pointers, Gray status counts,
+# busy, reset observation and the clear handshake), or is a command queue
+# storage word that the compute side reads only two of its cycles after the
 # synchronized write pointer shows it. Each path keeps a bound of one
 # compute period, so that the skew between the bits of a pointer stays
 # well inside one cycle of the slower receiver.
-set synchronizer_inputs [get_cells -hierarchical *sync_stage1*]
-set queue_storage       [get_cells -hierarchical *stored_word*]
+# The exceptions end on the first stages' D pins only. Their scan inputs
+# are hops from a flop of the same clock in shift mode and keep their
+# setup and hold checks.
+set synchronizer_data [get_pins -of_objects [get_cells -hierarchical *sync_stage1*] -filter "lib_pin_name == D"]
+set queue_storage     [get_cells -hierarchical *stored_word*]
+set queue_head_data   [get_pins -of_objects [get_cells -hierarchical *head_word*] -filter "lib_pin_name == D"]
 
 # Fabric to compute: queue write pointer, fabric reset, clear request.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks hclk] -to $synchronizer_inputs
+set_max_delay -ignore_clock_latency 938 -from [get_clocks hclk] -to $synchronizer_data
 # No hold check into a synchronizer from the other clock.
-set_false_path -hold -from [get_clocks hclk] -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks hclk] -to $synchronizer_data
 
 # Compute to fabric: queue read pointer, status counts, busy, compute reset, clear acknowledge.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to $synchronizer_inputs
+set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to $synchronizer_data
 # No hold check into a synchronizer from the other clock.
-set_false_path -hold -from [get_clocks clk] -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks clk] -to $synchronizer_data
 
 # Scan enable in the flow's view
 # With both clocks at their functional periods, which have no common
-# multiple, an input delay on each would time scan_en's paths into one
-# domain against the other clock's edges. Here scan_en is bounded from the
-# port instead by what scan shift leaves it (three quarters of the 10 ns
-# period, after its input budget of a quarter), and has no hold check.
-# Functional mode holds it low and shift mode high. One compute period
-# (938 ps) was the bound before: the enable's tree across the die takes
-# some 1.2 ns, and repair then spent its effort on a path that no mode
-# times at that period.
+# multiple, the input delays above would time scan_en's setup into one
+# domain against the other clock's edges. Here its setup is bounded from
+# the port instead by what scan shift leaves it (three quarters of the
+# 10 ns period, after its input budget of a quarter). Its hold checks stay,
+# against both clocks' edges as in shift mode. The enable's tree across the
+# die takes some 1.2 ns, so one compute period would spend repair on a path
+# that no mode times at that period.
 if {$mode eq "flow"} {
   set_max_delay -ignore_clock_latency 7500 -from [get_ports scan_en]
 }
-# scan_en has no hold check in the flow's view, for the reason above.
-if {$mode eq "flow"} {
-  set_false_path -hold -from [get_ports scan_en]
-}
 
 # Queue storage words to the compute side's head register.
-set_max_delay -ignore_clock_latency 938 -from $queue_storage -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 938 -from $queue_storage -to $queue_head_data
 # The words are steady for two compute cycles before they are read, so hold does not apply.
-set_false_path -hold -from $queue_storage -to [get_clocks clk]
+set_false_path -hold -from $queue_storage -to $queue_head_data

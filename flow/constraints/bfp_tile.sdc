@@ -42,13 +42,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Scan enable
-# scan_en is held low in functional mode and high in shift mode.
+# scan_en is held low in functional mode. Shift mode leaves it free, so that
+# its paths to every scan enable and clock gate test enable are timed for
+# setup and hold at the 10 ns shift period, together with the chain hops.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# scan_en is held high in shift mode.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -69,19 +67,20 @@ set compute [at_mean_arrival clk]
 # op_ comes from the side launch registers, norm_shift from the normalizer,
 # cfg_ and rst_n from the sequencer and the reset synchronizer. To a far
 # tile the wire crosses up to two tile widths (about 130 um of M6 and M7
-# with repeaters). The engine keeps 375 ps of the 938 ps cycle for the
-# launch register and that wire, which leaves the tile 535 ps after
-# uncertainty for the fan-out of op_b_load and setup.
+# with repeaters). The engine keeps 400 ps of the 938 ps cycle for the
+# launch register and that wire (the specification, Operand-path timing),
+# which leaves the tile 510 ps after uncertainty for the fan-out of
+# op_b_load and setup.
 set spine_inputs [get_ports {op_* norm_shift* cfg_* rst_n}]
-set_input_delay {*}$compute -max 375 $spine_inputs
+set_input_delay {*}$compute -max 400 $spine_inputs
 set_input_delay {*}$compute -min 0   $spine_inputs
 
 # Spine outputs
 # norm_peak goes to the normalizer and result_ to the row gather, both
-# registers in the spine, over the same wire. The engine keeps 375 ps for
-# that wire and setup, which leaves the tile 535 ps from its own register.
+# registers in the spine, over the same wire. The engine keeps 400 ps for
+# that wire and setup, which leaves the tile 510 ps from its own register.
 set spine_outputs [get_ports {norm_peak* result_*}]
-set_output_delay {*}$compute -max 375 $spine_outputs
+set_output_delay {*}$compute -max 400 $spine_outputs
 set_output_delay {*}$compute -min 0   $spine_outputs
 
 # Scan ports
