@@ -267,8 +267,12 @@ own-checks:
 # The paths into synchronizer first stages, SRAM inputs, from scan_en and
 # across the tile's spine ports, in both modes, on the final database with
 # its SPEF, or else the clock-tree or the placed database. CONSTRAINT_BEFORE
-# names a commit whose SDC is reported on the same database as well.
+# names a commit whose SDC is reported on the same database as well. The
+# results folders can be given, for a build of another checkout.
 CONSTRAINT_BEFORE  ?=
+CONSTRAINT_MODES   ?= func shift
+TILE_CONSTRAINT_RESULTS   ?= $(TILE_RESULTS)
+ENGINE_CONSTRAINT_RESULTS ?= $(ENGINE_RESULTS)
 CONSTRAINT_SCRIPT  := $(CURDIR)/flow/common/constraint_reports.tcl
 constraint_odb      = $(firstword $(wildcard $(1)/6_final.odb $(1)/4_cts.odb) $(1)/3_3_place_gp.odb)
 constraint_spef     = $(if $(wildcard $(1)/6_final.odb),$(1)/6_final.spef)
@@ -278,7 +282,7 @@ define constraint_reports
 	mkdir -p $(3)
 	$(if $(CONSTRAINT_BEFORE),git show $(CONSTRAINT_BEFORE):$(patsubst $(CURDIR)/%,%,$(2)) > $(3)/before.sdc)
 	for sdc in $(2) $(if $(CONSTRAINT_BEFORE),$(3)/before.sdc); do \
-	  for mode in func shift; do \
+	  for mode in $(CONSTRAINT_MODES); do \
 	    name=$$(basename $$sdc .sdc)_$$mode; \
 	    REPORT_ODB=$(call constraint_odb,$(4)) REPORT_SPEF=$(call constraint_spef,$(4)) \
 	    REPORT_SDC=$$sdc SIGNOFF_MODE=$$mode REPORT_FILE=$(3)/$$name.rpt \
@@ -290,10 +294,10 @@ endef
 
 .PHONY: tile-constraint-reports engine-constraint-reports
 tile-constraint-reports:
-	$(call constraint_reports,$(TILE_ORFS),$(TILE_SDC),$(TILE_OUT)/constraints,$(TILE_RESULTS))
+	$(call constraint_reports,$(TILE_ORFS),$(TILE_SDC),$(TILE_OUT)/constraints,$(TILE_CONSTRAINT_RESULTS))
 
 engine-constraint-reports:
-	$(call constraint_reports,$(ENGINE_ORFS),$(ENGINE_SDC),$(ENGINE_OUT)/constraints,$(ENGINE_RESULTS))
+	$(call constraint_reports,$(ENGINE_ORFS),$(ENGINE_SDC),$(ENGINE_OUT)/constraints,$(ENGINE_CONSTRAINT_RESULTS))
 
 # ============================================================================
 # Continuous integration

@@ -228,7 +228,10 @@ hclk   400 MHz     2.5 ns    75 ps        8 ps         fabric clock
 
 Every signal between the two domains passes the command queue, the status
 crossing or a reset synchronizer inside the engine, so the SoC needs no
-relation between the clocks and no constraint between them. In scan shift
+relation between the clocks and no constraint between them. The hand-off
+SDCs bound each crossing at one compute period, from the other clock to the
+D pin of a synchronizer's first stage or of the queue's head register,
+without a hold check. The scan inputs of those flip-flops keep both checks. In scan shift
 both clocks run at 100 MHz.
 
 Both clock pins drive the engine's own trees. The mean clock arrival at the
@@ -296,15 +299,16 @@ scan_in[6:0]               clk    func         469 ps
 scan_out[6:0]              clk    func                        234 ps
 scan_in[7], scan_out[7]    hclk   func         1.25 ns        1.25 ns
 scan_in, scan_out          both   shift        5 ns           5 ns
-scan_en                    both   func, shift  a quarter of
-                                               the period
+scan_en                    both   shift        2.5 ns
 rst_n                      clk    func, shift  938 ps from
                                                the pin
 ========================== ====== ============ ============== ==========
 
 rst_n is asynchronous and reaches only the first stage of its synchronizer,
 so it carries a maximum delay of one compute period from the pin and no hold
-check. The load, store and AHB-Lite ports keep their functional budgets in
+check. Functional mode holds scan_en low, so shift mode alone times it, for
+setup and hold at every scan enable and clock gate test enable against both
+clocks. The load, store and AHB-Lite ports keep their functional budgets in
 shift mode. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 10 fF load,
 which bfp_engine_func.sdc and bfp_engine_shift.sdc keep. The Liberty views
 were written without them (section 9).
@@ -351,8 +355,9 @@ view. Flat timing with the netlist and SPEF has no such error.
 
 The engine has two modes. In functional mode scan_en is held low, and
 bfp_engine_func.sdc times the engine at 938 ps and 2.5 ns. In scan shift
-scan_en is held high, both clocks run at 100 MHz, and bfp_engine_shift.sdc
-times it. scan_en is the shift enable and the test enable of every clock
+both clocks run at 100 MHz, and bfp_engine_shift.sdc times the engine with
+scan_en free, so the chain hops, the capture paths and scan_en itself are
+timed at that period. scan_en is the shift enable and the test enable of every clock
 gate. The eight scan chains are given in the following table from the
 netlist simulation of engine-eco-13.
 
@@ -384,8 +389,9 @@ gives a typical view only. Their limits are given in the following table.
 Limit                         Effect
 ============================= ================================================================
 Typical Liberty only          The engine's timing at SS and FF uses the typical SRAM arcs with
-                              a 10% derate (late 1.10, early 0.90) in its SDC, and every figure
-                              that rests on it is an estimate
+                              a 10% derate (late 1.10, early 0.90) in its SDC, which also
+                              raises their setup checks by 10% (address setup 55 ps) and keeps
+                              their 50 ps hold, and every figure that rests on it is an estimate
 Derate not in the Liberty     write_timing_model leaves derates out, so the engine's arcs that
                               pass an SRAM hold its typical delay without the 10%
 No layout                     The kit's SRAMs are abstracts, and the engine's GDS holds each as an

@@ -18,11 +18,11 @@ bfp_tile,cell_area_um2,3754.31
 bfp_tile,core_area_um2,6606.96
 bfp_tile,die_area_um2,6662.48
 bfp_tile,excepted_endpoints,0
-bfp_tile,exceptions,2
-bfp_tile,hold_slack_ns,0.007784
+bfp_tile,exceptions,1
+bfp_tile,hold_slack_ns,0.00602
 bfp_tile,period_ns,0.938
 bfp_tile,power_mw,8.84588
-bfp_tile,setup_slack_ns,0.016396
+bfp_tile,setup_slack_ns,0.021441
 bfp_tile,synth_cells,28486
-bfp_tile,timed_endpoints,10156
+bfp_tile,timed_endpoints,12668
 bfp_tile,wire_length_um,140560

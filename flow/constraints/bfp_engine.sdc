@@ -146,6 +146,27 @@ if {$mode eq "flow"} {
   set_input_delay {*}$fabric  -min 0 -add_delay [get_ports scan_en]
 }
 
+# scan_en's budget counts from each clock's own mean flip-flop arrival, to
+# which the SoC balances its test clock in shift. The compute tree is much
+# deeper than the fabric tree, so a path into one domain is timed from that
+# domain's clock alone, and from the other clock it keeps only the bound of
+# what shift leaves it (three quarters of the 10 ns period).
+if {$mode ne "func"} {
+  set_max_delay -ignore_clock_latency 7500 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+# No hold check of scan_en into the compute domain from the fabric clock.
+if {$mode ne "func"} {
+  set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+# The same bound into the fabric domain from the compute clock.
+if {$mode ne "func"} {
+  set_max_delay -ignore_clock_latency 7500 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+}
+# No hold check of scan_en into the fabric domain from the compute clock.
+if {$mode ne "func"} {
+  set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+}
+
 # Compute reset
 # rst_n is counted from the compute clock's edge. Its only bound is the
 # exception below.
@@ -192,7 +213,7 @@ set_false_path -hold -from [get_clocks clk] -to $synchronizer_data
 # domain against the other clock's edges. Here its setup is bounded from
 # the port instead by what scan shift leaves it (three quarters of the
 # 10 ns period, after its input budget of a quarter). Its hold checks stay,
-# against both clocks' edges as in shift mode. The enable's tree across the
+# against its own domain's clock as in shift mode. The enable's tree across the
 # die takes some 1.2 ns, so one compute period would spend repair on a path
 # that no mode times at that period.
 if {$mode eq "flow"} {
