@@ -22,24 +22,33 @@ own-check step keeps its exit status (README, section Use).
 ======================= ==========================================
 Item                    Value
 ======================= ==========================================
-Commit                  473ff98
-Started                 2026-12-27 13:46 UTC
+Commit                  35d3c1c (cloned at 220e0df, section 2)
+Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   ECO stage, touch session (section 3)
+State                   engine, global route (section 3)
 ======================= ==========================================
 
-2 First attempt
-===============
+2 Attempts
+==========
 
-A first run started from commit f30d5d2. It built the tile to its GDS and
-views in 70 minutes (tile-route-4), and a sign-off run of that tile,
-started beside it, gave SIGNOFF FAIL on setup: -3.4 ps at SS on one path
-in the peak unit (``tile_route.rst``, section 6). tile-route-3, the tile
-of the recorded builds, had been built from an older placement and never
-by the current scripts from synthesis. The run was stopped in the
-engine's tree stage. The tile's route stage then got its trade stage, and
-``make signoff`` its resumable steps (commits 0459f8c and 473ff98), and
-the run started again from the later commit.
+A first run from commit f30d5d2 built the tile from synthesis as
+tile-route-4, whose sign-off missed setup by 3.4 ps at SS on one path in
+the peak unit (tile_route.rst, section 6). The tile's route stage then got
+its trade stage, and ``make signoff`` its resumable steps.
+
+A second run from commit 473ff98 built the tile (equal to tile-route-5)
+and the engine through the ECO stage's first round, and was stopped in the
+touch session. Its build folder was lost with the machine between two
+sessions, and its constraints were the ones that runs/constraints.rst
+mends, so it was not resumed.
+
+The present run was cloned at commit 220e0df, the first with the mended
+constraints. Its tile was built and its engine had reached global route
+when the tree database showed scan_en's hold timed from the other clock's
+reference (runs/constraints.rst, section 1). The run was stopped at 02:40
+UTC, the clone was brought to commit 35d3c1c, which changes the engine's
+SDC and no input of the tile, and the run was resumed. ``make`` kept the
+tile and started the engine again from synthesis.
 
 3 Stages
 ========
@@ -50,31 +59,13 @@ dates of its logs and databases.
 ====================================== ============ =====================
 Stage                                  Time         Result
 ====================================== ============ =====================
-Tile, synthesis to global route        20 min       setup +5.9 ps (estimate)
-Tile, detailed route and fill          44 min       0 violations
-Tile, trade stage                      3 min        -3.4 to +21.4 ps at SS
-Tile, finish, GDS and views            5 min        equal to tile-route-5
-Engine, synthesis to tree stage        19 min
-Engine, global route and its repair    42 min
-Engine, detailed route and fill        66 min       0 violations
-ECO repair session                     8 min        setup -43.2 ps at SS
-ECO route session                      59 min       0 violations
-ECO finish session                     2 min        setup -170.2 ps at SS
-ECO touch session                      stopped      resumes next
+Tile, synthesis to global route        10 min
+Tile, detailed route and fill          23 min       0 violations
+Tile, trade stage                      2 min        -3.4 to +21.4 ps at SS
+Tile, finish, GDS and views            3 min        equal to tile-route-6
+Engine, synthesis to tree stage        10 min       195 hold buffers
+Engine, global route and its repair    running
 ====================================== ============ =====================
 
-The tile's trade database is byte for byte the one of tile-route-5, whose
-sign-off passed every check but the record of a renamed configuration.
-
-The ECO stage's repair session read the routed extraction at setup -43.2
-ps (TNS -991.7 ps) at SS, hold -0.2 ps at FF and 1,163 pins over the
-transition limit, the kind of start that the recorded builds had
-(engine-route-4: 1,103 pins). It changed 4,714 nets, sized 1,885 far-input
-drivers up and left the 2,030 far input nets to a new global route.
-The finish session of that first round read setup -170.2 ps at SS (TNS
--568.7 ps), hold -9.8 ps at FF and 64 pins over the transition limit,
-and the worst of the endpoints that it lists, u_load_unit/rows_high[135],
-at -41.4 ps. The endpoint of the -170.2 ps path was not read.
-The touch round and the five mend rounds follow. The run was stopped at
-18:20 UTC in the touch session, with the marks of the repair, route and
-finish sessions kept, so that it resumes at the touch session.
+The tile's database is byte for byte the one of tile-route-6, whose
+sign-off run gave SIGNOFF PASS (runs/constraints.rst, section 2).

@@ -26,6 +26,7 @@ tile-route-2    GDS          +5.7 ps   +8.7 ps   0            0         3,810 um
 tile-route-3    GDS          +16.4 ps  +7.8 ps   0            0         3,754 um2
 tile-route-4    GDS          -3.4 ps   +6.0 ps   0            0         3,753 um2
 tile-route-5    GDS          +21.4 ps  +6.0 ps   0            0         3,753 um2
+tile-route-6    GDS          +21.4 ps  +6.0 ps   0            0         3,753 um2
 engine-cts      clock tree   -252 ps   +10.0 ps  n/a          n/a       n/a
 engine-cts-2    clock tree   -10.6 ps  +10.0 ps  n/a          n/a       n/a
 engine-grt-2    global route -111.5 ps -150 ps   0            n/a       n/a
@@ -97,6 +98,9 @@ tile-route-4 is ``make tile-final`` from a clean clone of commit f30d5d2,
 the first tile built from synthesis with the current scripts, and
 tile-route-5 its routed database through the tile's trade stage
 (``tile_route.rst``, section 6).
+tile-route-6 is ``make tile-final`` at commit 220e0df, with the mended
+constraints of ``constraints.rst`` (spine ports at 400 ps, scan_en timed
+in shift mode), and the tile of the release run.
 
 engine-cts-4 to engine-cts-7 were trials of the fourth build's tree stage
 (engine_route.rst, section 11); engine-cts-8 is the one that was routed,

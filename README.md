@@ -13,34 +13,34 @@ interrupt on the 400 MHz fabric clock.
 
 ![Routed engine (engine-eco-13): tiles and SRAMs dark grey, spine cells coloured by unit, fillers light](runs/engine_eco13_routed.png)
 
-`signoff run` and `signoff run --release` give **SIGNOFF PASS** on the
-recorded builds of both levels, the tile (tile-route-3) and the engine
-(engine-eco-13), as runs/signoff.rst, sections 12 and 13, records.
-engine-eco-13 is the ECO stage's fifth mend round and its trade session
-(variant r29, section 19.8 of runs/engine_route.rst, commits 088b468 and
-7a163c7): it routed u_tile_7's clock straight, repaired the tiles' edges
-with 55 ps of setup margin for the gap between the tile's Liberty view and
-flat timing, and stepped 35 cells in threshold voltage on the routed
-database. Its `signoff run --record` passed 29 checks, with setup +8.7 ps
-at SS, hold +3.9 ps at FF and no pin over the transition limit, and the
-project's flat timing check across both levels passes (setup +12.7 ps at
-SS and hold +2.2 ps at FF, every mode and corner). The design counts as
-signed off once one `make signoff` run from a clean clone gives SIGNOFF
-PASS at every level with the own checks passing. That run, release 1.0,
-has not ended, so the design is not yet signed off in that sense. The
-list under Status gives what is open.
+The design is **not signed off**. The constraints of both levels were
+mended at commits 220e0df and 35d3c1c (runs/constraints.rst): the
+crossing exceptions now end on the synchronizers' D pins, so the scan hops
+into their first stages keep setup and hold; the SRAMs' setup checks carry
+the 10% derate (55 ps); scan_en is timed in shift mode at both levels; and
+the tile's spine ports are budgeted at 400 ps. The tile built with them
+(tile-route-6) gives **SIGNOFF PASS** (setup +21.4 ps at SS, hold +6.0 ps
+at FF). The engine has no routed build under them yet. The recorded
+engine-eco-13 and tile-route-3 gave SIGNOFF PASS and passed `--release`
+under the earlier, weaker constraints (runs/signoff.rst, sections 12 and
+13), and their databases are no longer on this machine. The release run,
+`make signoff` from a clean clone at commit 35d3c1c, is under way
+(runs/release.rst). The design counts as signed off once that run gives
+SIGNOFF PASS at every level with the own checks passing.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs/ holds the records. The
-tile's runs are of tile-route-3, built with the scripts of commit 183ef3a,
-and the engine's of engine-eco-13, whose fifth mend round and trade
-session ran with the scripts of commits 088b468 and 7a163c7 (the rounds
-before them with earlier commits, as flow/bfp_engine/engine.mk lists).
+tile's sign-off figures are of tile-route-6, built at commit 220e0df with
+the mended constraints, and its own-check figures of tile-route-3, built
+with the scripts of commit 183ef3a. The engine's are of engine-eco-13,
+whose fifth mend round and trade session ran with the scripts of commits
+088b468 and 7a163c7, under the constraints before commit 220e0df; they are
+replaced when the release run ends.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +16.4 ps at SS, hold +7.8 ps at FF; engine setup +8.7 ps at SS, hold +3.9 ps at FF; flat across both levels setup +12.7 ps at SS, hold +2.2 ps at FF | tile-route-3, engine-eco-13 sign-off (commit 7a163c7), make check-flat-timing |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +21.4 ps at SS, hold +6.0 ps at FF (both modes); engine setup +8.7 ps at SS, hold +3.9 ps at FF; flat across both levels setup +12.7 ps at SS, hold +2.2 ps at FF | tile-route-6 sign-off (commit 35d3c1c), engine-eco-13 sign-off (commit 7a163c7), make check-flat-timing |
 | Fabric clock | 2.5 ns | engine setup +499.3 ps at SS, hold +10.2 ps at FF on hclk paths | engine-eco-13 sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
 | Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-eco-13 and tile-route-3 | signoff --only bench, make check-netlist-passes |
@@ -62,10 +62,11 @@ changed rtl/. Later changes are to constraints, flow, bench and records.
 Closed: the specification and interface (doc/), the reference model and
 its cases, the RTL of both levels, the testbench (lines and branches 100%),
 constraints in functional and shift modes, scan stitching at both levels,
-the tile to GDS with SIGNOFF PASS at 57.45% utilization, the engine to GDS
-with SIGNOFF PASS (engine-eco-13), the tile's views at SS, TT and FF, the
-hand-off views of both levels with their read-back checks (`make
-handoff`, handoff-8 in runs/handoff.rst), the integration notes
+the tile to GDS with SIGNOFF PASS under the mended constraints
+(tile-route-6), the engine to GDS with SIGNOFF PASS under the earlier ones
+(engine-eco-13), the tile's views at SS, TT and FF, the hand-off views of
+both levels with their read-back checks (`make handoff`, handoff-8 in
+runs/handoff.rst, of engine-eco-13), the integration notes
 (doc/integration.rst), the engine's power grid (IR drop and DRC pass), and
 the own checks for utilization and channels, SLVT share, reserved M7
 tracks, scan shift, latency, four-state reset, the netlist passes and flat
@@ -90,16 +91,20 @@ Open (signoff/pending is empty):
   recorded build ran its mend rounds with the scripts of four commits
   (engine.mk says which); a run from here uses the current session in
   every round and has not been made.
-- Release 1.0: the release run, `make signoff` from a clean clone of
-  commit 473ff98, is under way and resumes after each stop
-  (runs/release.rst). Its tile is built and equals tile-route-5, which
-  passes sign-off, and its engine has reached the ECO stage's touch round
-  after the first round's detailed route (0 violations). A first run from commit f30d5d2 showed that the tile
-  built from synthesis by the scripts as they stood missed setup by 3.4
-  ps at SS, since the recorded tile-route-3 had come from an older
-  placement; the tile's trade stage closes that path (+21.4 ps). From the
-  stage times of the recorded runs, the engine's part takes about 13
-  hours.
+- Constraint mends (runs/constraints.rst): the engine has not been
+  routed and signed off under them. On the release run's tree database
+  the scan hops into the 26 synchronizer first stages read +6.1 ps of hold
+  at FF at worst (no path before), the SRAM setup check 55 ps, and scan_en
+  +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
+  SDCs with the mended exceptions are written by the release run.
+- Release 1.0: the release run, `make signoff` from a clean clone at
+  commit 35d3c1c, is under way and resumes after each stop
+  (runs/release.rst). Its tile equals tile-route-6, and its engine is in
+  the global route stage. From the stage times of the recorded runs, the
+  engine's part takes about 11 hours, and sign-off, hand-off and the own
+  checks about 3 more. An earlier release run, at commit 473ff98, reached
+  the engine's ECO stage, but its build folder was lost with the machine
+  and its constraints were the weaker ones.
 - The global router halves M6 over every tile, because it takes M6 for a
   transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
   obstructs M5). Far tile inputs therefore go round by the channels, and
@@ -140,6 +145,7 @@ targets:
 | `make tile-count` | first-synthesis cell counts at DOTS 4 and 2 |
 | `make engine-timing` | placed timing and worst paths of the engine |
 | `make engine-check` | floorplan check of both levels |
+| `make tile-constraint-reports`, `make engine-constraint-reports` | the paths into synchronizer first stages, SRAM inputs, from scan_en and across the tile's spine ports, with the committed SDC and with the SDC of `CONSTRAINT_BEFORE` |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 Build output goes to build/, which may be a link to a cache folder. The
