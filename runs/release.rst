@@ -22,10 +22,10 @@ own-check step keeps its exit status (README, section Use).
 ======================= ==========================================
 Item                    Value
 ======================= ==========================================
-Commit                  35d3c1c (cloned at 220e0df, section 2)
+Commit                  4269b5a (cloned at 220e0df, section 2)
 Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   engine, global route (section 3)
+State                   engine, detailed route (section 3)
 ======================= ==========================================
 
 2 Attempts
@@ -50,6 +50,13 @@ UTC, the clone was brought to commit 35d3c1c, which changes the engine's
 SDC and no input of the tile, and the run was resumed. ``make`` kept the
 tile and started the engine again from synthesis.
 
+At commit 35d3c1c the engine stopped in its global route stage with
+GRT-0116, raised by an incremental route of post_grt.tcl
+(engine_route.rst, section 19.10). The clone was brought to commit
+4269b5a, which routes the whole die again after such a route, and the run
+was resumed at 04:04 UTC. ``make`` started the engine again from its
+floorplan, since the hook scripts are inputs of that stage.
+
 3 Stages
 ========
 
@@ -63,8 +70,10 @@ Tile, synthesis to global route        10 min
 Tile, detailed route and fill          23 min       0 violations
 Tile, trade stage                      2 min        -3.4 to +21.4 ps at SS
 Tile, finish, GDS and views            3 min        equal to tile-route-6
-Engine, synthesis to tree stage        10 min       195 hold buffers
-Engine, global route and its repair    running
+Engine, synthesis                      1 min
+Engine, floorplan to tree stage        11 min
+Engine, global route and its repair    43 min       one full route again
+Engine, detailed route                 running
 ====================================== ============ =====================
 
 The tile's database is byte for byte the one of tile-route-6, whose

@@ -24,7 +24,7 @@ at FF). The engine has no routed build under them yet. The recorded
 engine-eco-13 and tile-route-3 gave SIGNOFF PASS and passed `--release`
 under the earlier, weaker constraints (runs/signoff.rst, sections 12 and
 13), and their databases are no longer on this machine. The release run,
-`make signoff` from a clean clone at commit 35d3c1c, is under way
+`make signoff` from a clean clone at commit 4269b5a, is under way
 (runs/release.rst). The design counts as signed off once that run gives
 SIGNOFF PASS at every level with the own checks passing.
 
@@ -98,9 +98,12 @@ Open (signoff/pending is empty):
   +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
-  commit 35d3c1c, is under way and resumes after each stop
-  (runs/release.rst). Its tile equals tile-route-6, and its engine is in
-  the global route stage. From the stage times of the recorded runs, the
+  commit 4269b5a, is under way and resumes after each stop
+  (runs/release.rst). Its tile equals tile-route-6, and its engine has
+  passed the global route stage with no overflow. An incremental route of
+  that stage ended congested at commit 35d3c1c, and the stage now routes
+  the whole die again after such a route (runs/engine_route.rst, section
+  19.10). From the stage times of the recorded runs, the
   engine's part takes about 11 hours, and sign-off, hand-off and the own
   checks about 3 more. An earlier release run, at commit 473ff98, reached
   the engine's ECO stage, but its build folder was lost with the machine
