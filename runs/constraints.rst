@@ -114,6 +114,6 @@ clock's reference reached scan_en's fan-out as well.
 
 The engine's routed sign-off under the mended constraints, its hand-off
 SDCs and flat timing across both levels come from the release run
-(runs/release.rst), which had reached the engine's global route when this
-record was written. Until it ends, the engine's sign-off figures in the
+(runs/release.rst), which had reached the first route of the engine's
+ECO stage when this record was written. Until it ends, the engine's sign-off figures in the
 README are those of engine-eco-13 under the earlier constraints.

@@ -25,7 +25,7 @@ Item                    Value
 Commit                  4269b5a (cloned at 220e0df, section 2)
 Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   engine, detailed route (section 3)
+State                   engine, ECO stage, first route (section 3)
 ======================= ==========================================
 
 2 Attempts
@@ -73,8 +73,22 @@ Tile, finish, GDS and views            3 min        equal to tile-route-6
 Engine, synthesis                      1 min
 Engine, floorplan to tree stage        11 min
 Engine, global route and its repair    43 min       one full route again
-Engine, detailed route                 running
+Engine, detailed route and fill        44 min       0 violations
+ECO repair session                     9 min        setup -132.8 ps at SS
+ECO route session                      running
 ====================================== ============ =====================
 
 The tile's database is byte for byte the one of tile-route-6, whose
 sign-off run gave SIGNOFF PASS (runs/constraints.rst, section 2).
+
+The ECO stage's repair session read the routed extraction at setup -132.8
+ps (TNS -2,430.9 ps) at SS, hold -20.2 ps at FF and 1,017 pins over the
+transition limit. The run at commit 473ff98, under the earlier
+constraints, had read -43.2 ps and 1,163 pins there. After the slew repair
+the worst setup endpoint was the enable of the clock gate
+u_result_path/_2937__feed, at -33.2 ps (-63.2 ps against the 30 ps
+margin). The session sized 1,879 far-input drivers up, left 2,021 far
+input nets to the new global route, and ended on that route at setup
++15.2 ps at SS and hold -64.0 ps at FF (SRAM data pins of
+u_group1/u_bank_3 and the writeback registers), which the touch and mend
+rounds repair on the routed extraction.

@@ -99,15 +99,16 @@ Open (signoff/pending is empty):
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
   commit 4269b5a, is under way and resumes after each stop
-  (runs/release.rst). Its tile equals tile-route-6, and its engine has
-  passed the global route stage with no overflow. An incremental route of
-  that stage ended congested at commit 35d3c1c, and the stage now routes
-  the whole die again after such a route (runs/engine_route.rst, section
-  19.10). From the stage times of the recorded runs, the
-  engine's part takes about 11 hours, and sign-off, hand-off and the own
-  checks about 3 more. An earlier release run, at commit 473ff98, reached
-  the engine's ECO stage, but its build folder was lost with the machine
-  and its constraints were the weaker ones.
+  (runs/release.rst). Its tile equals tile-route-6. Its engine is in the
+  ECO stage's first route, after a detailed route with 0 violations. In
+  the engine's global route stage an incremental route ended congested at
+  commit 35d3c1c, and that stage now routes the whole die again after
+  such a route (runs/engine_route.rst, section 19.10). From the stage
+  times of the recorded runs, the rest of the ECO stage takes about 9
+  hours, and sign-off, hand-off and the own checks about 3 more. An
+  earlier release run, at commit 473ff98, reached the engine's ECO stage,
+  but its build folder was lost with the machine and its constraints were
+  the weaker ones.
 - The global router halves M6 over every tile, because it takes M6 for a
   transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
   obstructs M5). Far tile inputs therefore go round by the channels, and
