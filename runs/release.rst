@@ -25,7 +25,7 @@ Item                    Value
 Commit                  4269b5a (cloned at 220e0df, section 2)
 Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   engine, ECO stage, first route (section 3)
+State                   engine, ECO stage, touch round route (section 3)
 ======================= ==========================================
 
 2 Attempts
@@ -75,7 +75,10 @@ Engine, floorplan to tree stage        11 min
 Engine, global route and its repair    43 min       one full route again
 Engine, detailed route and fill        44 min       0 violations
 ECO repair session                     9 min        setup -132.8 ps at SS
-ECO route session                      running
+ECO route session                      54 min       0 violations
+ECO finish session                     1 min        setup -68.6 ps at SS
+ECO touch session                      5 min        setup -2.9 ps (estimate)
+ECO touch round route                  running
 ====================================== ============ =====================
 
 The tile's database is byte for byte the one of tile-route-6, whose
@@ -92,3 +95,13 @@ input nets to the new global route, and ended on that route at setup
 +15.2 ps at SS and hold -64.0 ps at FF (SRAM data pins of
 u_group1/u_bank_3 and the writeback registers), which the touch and mend
 rounds repair on the routed extraction.
+
+The first round's finish session read setup -68.6 ps at SS (TNS -1,278.3
+ps), hold -12.3 ps at FF and 60 pins over the transition limit. Its worst
+setup endpoints were the command queue's head_word D pins (head_word[49]
+at -66.8 ps), and its worst hold endpoint the scan input of
+u_host_if/u_clear/u_sync_fabric_reset/q (-12.3 ps at FF). The touch
+session ended on its placement estimate at setup -2.9 ps at SS and hold
++0.4 ps at FF, with 9 pins given a delay cell, and handed 1,382 changed
+nets to the touch round's route, which was running at the stop of the
+session at 07:00 UTC.

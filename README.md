@@ -100,7 +100,8 @@ Open (signoff/pending is empty):
 - Release 1.0: the release run, `make signoff` from a clean clone at
   commit 4269b5a, is under way and resumes after each stop
   (runs/release.rst). Its tile equals tile-route-6. Its engine is in the
-  ECO stage's first route, after a detailed route with 0 violations. In
+  ECO stage's touch round, after a detailed route with 0 violations and
+  a first ECO round that ended at setup -68.6 ps at SS. In
   the engine's global route stage an incremental route ended congested at
   commit 35d3c1c, and that stage now routes the whole die again after
   such a route (runs/engine_route.rst, section 19.10). From the stage
