@@ -103,5 +103,5 @@ at -66.8 ps), and its worst hold endpoint the scan input of
 u_host_if/u_clear/u_sync_fabric_reset/q (-12.3 ps at FF). The touch
 session ended on its placement estimate at setup -2.9 ps at SS and hold
 +0.4 ps at FF, with 9 pins given a delay cell, and handed 1,382 changed
-nets to the touch round's route, which was running at the stop of the
-session at 07:00 UTC.
+nets to the touch round's route, which was running when this record was
+written (06:55 UTC).
