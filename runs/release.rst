@@ -25,7 +25,7 @@ Item                    Value
 Commit                  4269b5a (cloned at 220e0df, section 2)
 Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   engine, ECO stage, touch round route (section 3)
+State                   engine, ECO stage, first mend round's route (section 3)
 ======================= ==========================================
 
 2 Attempts
@@ -78,7 +78,10 @@ ECO repair session                     9 min        setup -132.8 ps at SS
 ECO route session                      54 min       0 violations
 ECO finish session                     1 min        setup -68.6 ps at SS
 ECO touch session                      5 min        setup -2.9 ps (estimate)
-ECO touch round route                  running
+ECO touch round route                  52 min       0 violations
+ECO touch round finish                 1 min        setup -123.1 ps at SS
+ECO mend round 1                       8 min        setup +20.1 ps (estimate)
+ECO mend round 1 route                 running
 ====================================== ============ =====================
 
 The tile's database is byte for byte the one of tile-route-6, whose
@@ -100,8 +103,28 @@ The first round's finish session read setup -68.6 ps at SS (TNS -1,278.3
 ps), hold -12.3 ps at FF and 60 pins over the transition limit. Its worst
 setup endpoints were the command queue's head_word D pins (head_word[49]
 at -66.8 ps), and its worst hold endpoint the scan input of
-u_host_if/u_clear/u_sync_fabric_reset/q (-12.3 ps at FF). The touch
+u_host_if/u_clear/u_sync_fabric_reset/q (-12.3 ps at FF). The
+head_word[49] miss is a compute-clock path, not the crossing: read on the
+finish session's database and extraction in the functional view at SS,
+it starts at u_host_if/u_clear/u_sync_fabric_reset/q, which the repair
+session's clock step had put behind two clock delay buffers of its own
+(clock pin at 729.3 ps against 598.5 ps at the head register), and runs
+through the queue's pop logic to the D pin (-66.8 ps). The crossing from
+the queue entries on hclk to the same D pin arrives at 237.2 ps against
+its 938 ps bound (+680.5 ps). The touch
 session ended on its placement estimate at setup -2.9 ps at SS and hold
 +0.4 ps at FF, with 9 pins given a delay cell, and handed 1,382 changed
-nets to the touch round's route, which was running when this record was
-written (06:55 UTC).
+nets to the touch round's route.
+
+The touch round's route took 52.4 minutes and ended with 0 violations. Its
+finish session read setup -123.1 ps at SS (TNS -806.5 ps), hold -17.2 ps
+at FF and 59 pins over the transition limit. The worst setup endpoints
+were the data pins of u_group0/u_bank_2/u_ram (wd_in[55] at -123.1 ps),
+the worst hold endpoints the load unit's rows_high registers (rows_high[1]
+at -17.2 ps at FF). The first mend round's trade of hold delay cells for
+setup (47 delay cells made faster) took setup to -3.5 ps. It routed 46
+nets over the transition limit and u_tile_7's clock again, 18 of them on
+guides laid by hand, and ended on its placement estimate at setup +20.1 ps
+at SS and hold +9.8 ps at FF with 0 pins over the transition limit. Its
+route of 346 changed nets, 46 such nets and one tile clock began at 08:15
+UTC and was running when this record was written.

@@ -100,12 +100,13 @@ Open (signoff/pending is empty):
 - Release 1.0: the release run, `make signoff` from a clean clone at
   commit 4269b5a, is under way and resumes after each stop
   (runs/release.rst). Its tile equals tile-route-6. Its engine is in the
-  ECO stage's touch round, after a detailed route with 0 violations and
-  a first ECO round that ended at setup -68.6 ps at SS. In
+  ECO stage's first mend round, after a detailed route with 0 violations,
+  a first ECO round that ended at setup -68.6 ps at SS and a touch round
+  that ended at setup -123.1 ps at SS on SRAM data pins. In
   the engine's global route stage an incremental route ended congested at
   commit 35d3c1c, and that stage now routes the whole die again after
   such a route (runs/engine_route.rst, section 19.10). From the stage
-  times of the recorded runs, the rest of the ECO stage takes about 9
+  times of the recorded runs, the five mend rounds take about 6
   hours, and sign-off, hand-off and the own checks about 3 more. An
   earlier release run, at commit 473ff98, reached the engine's ECO stage,
   but its build folder was lost with the machine and its constraints were
