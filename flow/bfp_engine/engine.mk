@@ -24,7 +24,7 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ENGINE_WO
 # targets and the dependencies, hook scripts included, are kept here.
 ENGINE_RTL   = $(CURDIR)/rtl/bfp_pkg.sv \
                $(filter-out %/bfp_tile.sv %/bfp_tile_%.sv,$(wildcard $(CURDIR)/rtl/*.sv))
-ENGINE_HOOKS = $(filter-out %/eco.tcl,$(wildcard $(CURDIR)/flow/bfp_engine/*.tcl)) $(ENGINE_CONFIG) \
+ENGINE_HOOKS = $(filter-out %/eco.tcl %/eco_access.tcl,$(wildcard $(CURDIR)/flow/bfp_engine/*.tcl)) $(ENGINE_CONFIG) \
                $(addprefix $(CURDIR)/flow/common/,scan_replace.tcl scan_stitch.tcl global_place.tcl supply_connect.tcl)
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-global-place
@@ -73,9 +73,16 @@ $(ENGINE_RESULTS)/5_2_route.odb: $(ENGINE_RESULTS)/4_cts.odb
 ENGINE_MEND_ROUNDS ?= 5
 ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' \
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
-ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl spine.tcl clock_tree.tcl clock_trim.tcl \
-              final_rc.tcl supply_rules.tcl) $(CURDIR)/flow/common/threshold_steps.tcl
+ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl eco_access.tcl spine.tcl clock_tree.tcl \
+              clock_trim.tcl final_rc.tcl supply_rules.tcl) $(CURDIR)/flow/common/threshold_steps.tcl
+ECO_LOGS  = $(ENGINE_WORK)/logs/asap7/bfp_engine/$(ENGINE_VARIANT)
 
+# A route session that stops with DRT-1231, a pin without an access point
+# on a net that kept its wires, is followed by eco_access.tcl, which takes
+# the wires off the named pins' nets in the route's input database, and by
+# the route again, twice at most. The failed route's log is kept as
+# <session>_blocked<N>.log.
+#
 # The stage takes about ten hours, so each session leaves a mark in
 # ECO_DONE when it ends well, and a stopped run resumes at the first session
 # without one. The marks hold for one content of the routed database and
@@ -95,13 +102,33 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS)
 	  if [ -e $(ECO_DONE)/$$1 ]; then echo "eco: $$1 kept from an earlier run"; return 0; fi; \
 	  ECO_STEP=$$2 MEND_ROUND=$$3 $(ECO_RUN) RUN_LOG_NAME_STEM=$$1 && touch $(ECO_DONE)/$$1; \
 	}; \
-	for step in repair route finish touch reroute refinish; do \
+	eco_route() { \
+	  log=$(ECO_LOGS)/$$1.log; \
+	  while :; do \
+	    if grep -q 'DRT-1231' $$log 2>/dev/null; then \
+	      tries=$$(( $$(ls $(ECO_LOGS)/$$1_blocked*.log 2>/dev/null | wc -l) + 1 )); \
+	      test $$tries -le 2 || return 1; \
+	      mv $$log $(ECO_LOGS)/$$1_blocked$$tries.log; \
+	      ACCESS_LOG=$(ECO_LOGS)/$$1_blocked$$tries.log ACCESS_ODB=$(ENGINE_RESULTS)/$$4 \
+	      ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	        RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco_access.tcl RUN_LOG_NAME_STEM=$$1_access$$tries || return 1; \
+	    fi; \
+	    eco_session $$1 $$2 $$3 && return 0; \
+	    grep -q 'DRT-1231' $$log || return 1; \
+	  done; \
+	}; \
+	eco_session 5_4_eco_repair repair 1 || exit 1; \
+	eco_route 5_4_eco_route route 1 5_4_eco_repair.odb || exit 1; \
+	for step in finish touch; do \
 	  eco_session 5_4_eco_$$step $$step 1 || exit 1; \
 	done; \
+	eco_route 5_4_eco_reroute reroute 1 5_5_touch_edit.odb || exit 1; \
+	eco_session 5_4_eco_refinish refinish 1 || exit 1; \
 	for round in $$(seq $(ENGINE_MEND_ROUNDS)); do \
-	  for step in mend mendroute mendfinish; do \
-	    eco_session 5_$$((5 + round))_mend_$$step $$step $$round || exit 1; \
-	  done; \
+	  mend=5_$$((5 + round))_mend; \
+	  eco_session $${mend}_mend mend $$round || exit 1; \
+	  eco_route $${mend}_mendroute mendroute $$round $${mend}_edit.odb || exit 1; \
+	  eco_session $${mend}_mendfinish mendfinish $$round || exit 1; \
 	done; \
 	eco_session 5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade trade $(ENGINE_MEND_ROUNDS) || exit 1
 	cp $(ENGINE_RESULTS)/5_$$((5 + $(ENGINE_MEND_ROUNDS)))_mend_trade.odb $(ENGINE_RESULTS)/5_route.odb
