@@ -22,7 +22,7 @@ own-check step keeps its exit status (README, section Use).
 ======================= ==========================================
 Item                    Value
 ======================= ==========================================
-Commit                  4269b5a (cloned at 220e0df, section 2)
+Commit                  33a6106 (cloned at 220e0df, section 2)
 Started                 2026-12-28 01:37 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
 State                   engine, ECO stage, first mend round's route (section 3)
@@ -56,6 +56,18 @@ GRT-0116, raised by an incremental route of post_grt.tcl
 4269b5a, which routes the whole die again after such a route, and the run
 was resumed at 04:04 UTC. ``make`` started the engine again from its
 floorplan, since the hook scripts are inputs of that stage.
+
+At 08:31 UTC the first mend round's route stopped with DRT-1231 on a pin
+whose net had kept its wires (engine_route.rst, section 19.11). The clone
+was brought to commit 33a6106, which adds ``eco_access.tcl`` to the ECO
+stage's scripts and runs it after such a route, and the run was resumed
+at 09:26 UTC. The new script is one of the files that the ECO stage's
+marks are keyed on, and no session before the stopped route runs it, so
+the key in ``eco_done`` was set by hand to the key of the new scripts
+(e5312f8 to b53abc3 in its first seven digits), and the marks of the
+first ECO round, the touch round and the first mend session were kept.
+The access session took the wires off net15030 and the route began
+again.
 
 3 Stages
 ========
@@ -127,4 +139,5 @@ nets over the transition limit and u_tile_7's clock again, 18 of them on
 guides laid by hand, and ended on its placement estimate at setup +20.1 ps
 at SS and hold +9.8 ps at FF with 0 pins over the transition limit. Its
 route of 346 changed nets, 46 such nets and one tile clock began at 08:15
-UTC and was running when this record was written.
+UTC, stopped with DRT-1231 at 08:31 UTC (section 2) and began again at
+09:26 UTC.

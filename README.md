@@ -24,7 +24,7 @@ at FF). The engine has no routed build under them yet. The recorded
 engine-eco-13 and tile-route-3 gave SIGNOFF PASS and passed `--release`
 under the earlier, weaker constraints (runs/signoff.rst, sections 12 and
 13), and their databases are no longer on this machine. The release run,
-`make signoff` from a clean clone at commit 4269b5a, is under way
+`make signoff` from a clean clone, brought to commit 33a6106, is under way
 (runs/release.rst). The design counts as signed off once that run gives
 SIGNOFF PASS at every level with the own checks passing.
 
@@ -86,7 +86,9 @@ Open (signoff/pending is empty):
   the routed extraction and routes the whole die again, mends that
   routed database in a touch round and routes it again, mends it in
   `ENGINE_MEND_ROUNDS` mend rounds (5), which route only the nets that
-  they change and keep every other net's wires, and ends with the trade
+  they change and keep every other net's wires (a route that finds a pin
+  without an access point takes that pin's net off its wires and runs
+  again), and ends with the trade
   session, which steps cells in threshold voltage without a route. The
   recorded build ran its mend rounds with the scripts of four commits
   (engine.mk says which); a run from here uses the current session in
@@ -98,7 +100,7 @@ Open (signoff/pending is empty):
   +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
-  commit 4269b5a, is under way and resumes after each stop
+  commit 220e0df and brought to 33a6106, is under way and resumes after each stop
   (runs/release.rst). Its tile equals tile-route-6. Its engine is in the
   ECO stage's first mend round, after a detailed route with 0 violations,
   a first ECO round that ended at setup -68.6 ps at SS and a touch round
