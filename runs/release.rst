@@ -22,10 +22,10 @@ own-check step keeps its exit status (README, section Use).
 ======================= ==========================================
 Item                    Value
 ======================= ==========================================
-Commit                  33a6106 (cloned at 220e0df, section 2)
-Started                 2026-12-28 01:37 UTC
+Commit                  cloned at e65bc16, brought to the next commit (section 2)
+Started                 2026-12-28 14:31 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   engine, ECO stage, first mend round's route (section 3)
+State                   tile stage (section 4)
 ======================= ==========================================
 
 2 Attempts
@@ -69,11 +69,28 @@ first ECO round, the touch round and the first mend session were kept.
 The access session took the wires off net15030 and the route began
 again.
 
-3 Stages
-========
+That third run was last read at 12:27 UTC, in its fourth mend round
+(section 3). Its route had stopped with DRT-1231 on
+``u_operand_net/u_launch_left/op_bus[375]$_DFF_P_/SE``, and the access
+session that the recipe then runs had not yet been read. Its build
+folder was lost with the machine before the next session, so the run did
+not end.
 
-The stage times below are wall-clock times of this run, read from the
-dates of its logs and databases.
+The present run was cloned at commit e65bc16, which has the same flow as
+33a6106, and started at 14:31 UTC. Before its engine stage began, the
+clone was brought to the next commit, which raises the bound of access
+sessions after one route from two to four (``ECO_ACCESS_TRIES``): the
+third run's first mend round stopped twice before it routed, and its
+fourth had stopped once. ``engine.mk`` is not among the files that the
+ECO marks are keyed on, and the bound changes nothing else, so the run
+takes the third run's path up to any fifth stop in one route.
+
+3 Stages of the third run
+=========================
+
+The stage times below are wall-clock times of the third run (cloned at
+220e0df), read from the dates of its logs and databases and from the
+sessions' own reports.
 
 ====================================== ============ =====================
 Stage                                  Time         Result
@@ -93,8 +110,19 @@ ECO touch session                      5 min        setup -2.9 ps (estimate)
 ECO touch round route                  52 min       0 violations
 ECO touch round finish                 1 min        setup -123.1 ps at SS
 ECO mend round 1                       8 min        setup +20.1 ps (estimate)
-ECO mend round 1 route                 running
+ECO mend round 1 route                 41.5 min     after 2 stops
+ECO mend round 1 finish                              setup -113.9 ps at SS
+ECO mend round 2 route                 35.8 min     after 1 stop
+ECO mend round 2 finish                              setup -24.3 ps at SS
+ECO mend round 3 route                 33.4 min     no stop
+ECO mend round 3 finish                              setup -28.9 ps at SS
+ECO mend round 4                                    setup +20.2 ps (estimate)
+ECO mend round 4 route                              stopped once, not read
 ====================================== ============ =====================
+
+The route times of the mend rounds count the last route alone, not the
+stopped ones before it; the times of the mend sessions of rounds 2 to 4
+were not read.
 
 The tile's database is byte for byte the one of tile-route-6, whose
 sign-off run gave SIGNOFF PASS (runs/constraints.rst, section 2).
@@ -141,3 +169,23 @@ at SS and hold +9.8 ps at FF with 0 pins over the transition limit. Its
 route of 346 changed nets, 46 such nets and one tile clock began at 08:15
 UTC, stopped with DRT-1231 at 08:31 UTC (section 2) and began again at
 09:26 UTC.
+
+The first mend round's route stopped on net15030 and then on net15023,
+both scan enable nets that had kept their wires, and routed at the third
+try. Its finish session read setup -113.9 ps at SS on
+``u_load_unit/rows_low[224]`` and hold -40.0 ps at FF on
+``rows_high[46]``, with 1 pin over the transition limit. The second
+round's route stopped once (net15050) and its finish read setup -24.3 ps
+at SS (``rows_high[65]``), hold -15.9 ps at FF and 4 pins over the limit.
+The third round's route did not stop, and its finish read setup -28.9 ps
+at SS (``rows_low[40]``, TNS -70.2 ps), hold -3.1 ps at FF and 1 pin
+over the limit. The fourth mend session ended on its estimate at setup
++20.2 ps at SS and hold +0.5 ps at FF, with 30 changed nets. Every stop
+so far named the SE pin of an SDFHx1_ASAP7_75t_L whose scan enable net
+had kept its wires.
+
+4 Stages of the present run
+===========================
+
+The present run repeats the third run's flow with the same thread
+counts. Its stages are recorded here as they end.

@@ -75,13 +75,16 @@ ECO_RUN = ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT
   run RUN_SCRIPT=$(CURDIR)/flow/bfp_engine/eco.tcl
 ECO_HOOKS = $(addprefix $(CURDIR)/flow/bfp_engine/,eco.tcl eco_access.tcl spine.tcl clock_tree.tcl \
               clock_trim.tcl final_rc.tcl supply_rules.tcl) $(CURDIR)/flow/common/threshold_steps.tcl
+ECO_ACCESS_TRIES ?= 4
 ECO_LOGS  = $(ENGINE_WORK)/logs/asap7/bfp_engine/$(ENGINE_VARIANT)
 
 # A route session that stops with DRT-1231, a pin without an access point
 # on a net that kept its wires, is followed by eco_access.tcl, which takes
 # the wires off the named pins' nets in the route's input database, and by
-# the route again, twice at most. The failed route's log is kept as
-# <session>_blocked<N>.log.
+# the route again, ECO_ACCESS_TRIES times at most. Each stop names one pin,
+# and the first mend round of the release run at commit 33a6106 stopped
+# twice before it routed, so the bound is four. The failed route's log is
+# kept as <session>_blocked<N>.log.
 #
 # The stage takes about ten hours, so each session leaves a mark in
 # ECO_DONE when it ends well, and a stopped run resumes at the first session
@@ -107,7 +110,7 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_2_route.odb $(ECO_HOOKS)
 	  while :; do \
 	    if grep -q 'DRT-1231' $$log 2>/dev/null; then \
 	      tries=$$(( $$(ls $(ECO_LOGS)/$$1_blocked*.log 2>/dev/null | wc -l) + 1 )); \
-	      test $$tries -le 2 || return 1; \
+	      test $$tries -le $(ECO_ACCESS_TRIES) || return 1; \
 	      mv $$log $(ECO_LOGS)/$$1_blocked$$tries.log; \
 	      ACCESS_LOG=$(ECO_LOGS)/$$1_blocked$$tries.log ACCESS_ODB=$(ENGINE_RESULTS)/$$4 \
 	      ECO_REPORT=$(ENGINE_OUT)/eco.rpt $(ENGINE_ORFS) DONT_USE_CELLS='$(DONT_USE)' run \

@@ -24,9 +24,8 @@ at FF). The engine has no routed build under them yet. The recorded
 engine-eco-13 and tile-route-3 gave SIGNOFF PASS and passed `--release`
 under the earlier, weaker constraints (runs/signoff.rst, sections 12 and
 13), and their databases are no longer on this machine. The release run,
-`make signoff` from a clean clone, brought to commit 33a6106, is under way
-(runs/release.rst). The design counts as signed off once that run gives
-SIGNOFF PASS at every level with the own checks passing.
+`make signoff` from a clean clone, is under way (runs/release.rst). The
+design counts as signed off once that run gives SIGNOFF PASS at every level with the own checks passing.
 
 ## Targets and results
 
@@ -100,19 +99,17 @@ Open (signoff/pending is empty):
   +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
-  commit 220e0df and brought to 33a6106, is under way and resumes after each stop
-  (runs/release.rst). Its tile equals tile-route-6. Its engine is in the
-  ECO stage's first mend round, after a detailed route with 0 violations,
-  a first ECO round that ended at setup -68.6 ps at SS and a touch round
-  that ended at setup -123.1 ps at SS on SRAM data pins. In
-  the engine's global route stage an incremental route ended congested at
-  commit 35d3c1c, and that stage now routes the whole die again after
-  such a route (runs/engine_route.rst, section 19.10). From the stage
-  times of the recorded runs, the five mend rounds take about 6
-  hours, and sign-off, hand-off and the own checks about 3 more. An
-  earlier release run, at commit 473ff98, reached the engine's ECO stage,
-  but its build folder was lost with the machine and its constraints were
-  the weaker ones.
+  commit e65bc16, brought to the commit after it, started at 14:31 UTC on
+  2026-12-28 and resumes after each stop (runs/release.rst). A third run,
+  cloned at 220e0df, had built the tile (equal to tile-route-6) and taken
+  the engine to its fourth mend round before its build folder was lost
+  with the machine. Its finish sessions read setup -123.1 ps at SS after
+  the touch round and -113.9, -24.3 and -28.9 ps after mend rounds 1 to 3
+  (hold -3.1 ps at FF after round 3), so the routed engine had not yet
+  met setup under the mended constraints. From that run's stage times, a
+  run takes about 9 hours to the end of the ECO stage, and sign-off,
+  hand-off and the own checks about 3 more. The release run before it,
+  at commit 473ff98, was lost with the machine in the same way.
 - The global router halves M6 over every tile, because it takes M6 for a
   transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
   obstructs M5). Far tile inputs therefore go round by the channels, and
