@@ -187,5 +187,44 @@ had kept its wires.
 4 Stages of the present run
 ===========================
 
-The present run repeats the third run's flow with the same thread
-counts. Its stages are recorded here as they end.
+The present run has the third run's flow and thread counts, but it did
+not repeat the third run's engine. Its stock global route needed 13 extra
+iterations to remove overflow, where the third run's needed 12
+(engine_route.rst, section 19.10), and its incremental routes after
+post_grt.tcl's edits did not end congested, so the stage did not route
+the whole die again. The earlier stages' figures of the third run were
+not kept, so where the two first differ was not found. From the global
+route on, the figures below are this run's own. The tile's trade stage
+read setup -3.4 ps before and +21.4 ps after its 11 threshold voltage
+steps, and hold +4.6 ps at FF, the figures of tile-route-6.
+
+====================================== ============ =====================
+Stage                                  Time         Result
+====================================== ============ =====================
+Tile, synthesis to views               32 min       -3.4 to +21.4 ps at SS
+Engine, synthesis                      0.5 min
+Engine, floorplan to tree stage        8 min
+Engine, global route and its repair    21.4 min     no route again
+Engine, detailed route and fill        37.1 min     0 violations
+ECO repair session                     5 min        setup -80.8 ps at SS
+ECO route session                      43.0 min     0 violations
+ECO finish session                     1 min        setup -26.1 ps at SS
+ECO touch session                      4 min        setup +17.8 ps (estimate)
+ECO touch round route                  running
+====================================== ============ =====================
+
+The ECO stage's repair session read the routed extraction at setup -80.8
+ps (TNS -866.4 ps) at SS, hold -13.3 ps at FF and 1,051 pins over the
+transition limit, against -132.8 ps, -20.2 ps and 1,017 pins in the third
+run. It sized 1,881 far-input drivers up, left 2,021 far input nets to
+the new global route, and ended on that route at setup -17.3 ps at SS
+(``u_tile_7/cfg_seed[7]``) and hold -65.2 ps at FF (the writeback
+registers ``writeback_square``), with 4,999 changed nets and 23,600 more
+taken off their wires. The first round's finish session read setup -26.1
+ps at SS (TNS -307.2 ps), hold -10.5 ps at FF and 71 pins over the
+transition limit; the third run's had read -68.6 ps, -12.3 ps and 60.
+The touch session read its worst setup endpoint at
+``u_tile_7/cfg_seed[9]`` (-26.0 ps) and its worst hold endpoint at
+``u_group0/u_bank_exponent/u_ram/addr_in[6]`` (-25.1 ps at FF), and
+ended on its placement estimate at setup +17.8 ps at SS and hold +3.5 ps
+at FF, with 55 pins over the transition limit and 1,201 changed nets.

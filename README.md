@@ -155,8 +155,11 @@ targets:
 
 Build output goes to build/, which may be a link to a cache folder. The
 tile's stages run on 8 threads (`NUM_CORES`) and the engine's on 12
-(`ENGINE_CORES`); the thread counts are pinned so that a run repeats
-exactly. `make signoff` takes longer than one working session, and a
+(`ENGINE_CORES`); the thread counts are pinned so that a run repeats.
+The present release run did not repeat the third one's engine, though both
+ran the same flow on the same thread counts: its stock global route took 13
+extra iterations against 12 (runs/release.rst, section 4), and the cause
+was not found. `make signoff` takes longer than one working session, and a
 stopped run resumes where it stopped: the flow's stages are files, each
 session of the engine's ECO stage leaves a mark in its results folder, and
 each sign-off, hand-off and own-check step keeps its exit status in
