@@ -422,6 +422,7 @@ proc repair_on_extraction {first} {
 # New and changed cells legalized, and the changed nets without their
 # wires, routed globally; returns the changed nets
 proc settle_changes {block cells_before nets_before moved {tile_wires_off 0}} {
+  set moved [drop_dead_buffers $block $moved]
   lassign [legalize_changes $block $cells_before $moved] spread placed
   lassign [changes_since $block $cells_before $nets_before] counts changed_nets
   lassign $counts added resized threshold removed
@@ -439,6 +440,62 @@ proc settle_changes {block cells_before nets_before moved {tile_wires_off 0}} {
     note "global     $held nets that join a tile held off their wires while the router ran"
   }
   return $changed_nets
+}
+
+# Buffers, delay cells and inverters whose output drives nothing, with
+# their output nets, until none is left; returns the moved cells that
+# remain. A clock gate moved to the input of the delay buffer that clocked
+# it alone (advance_late_gates), or a leaf whose registers all went to a
+# clone (rehang_late_port_registers), leaves such a cell, and its output
+# net then has one pin, which the global router gives no guide and the
+# detailed router refuses (DRT-0222 in the release run's touch round, on
+# u_result_path_u_gate_u_icg_1_clock_delay_3/Y).
+proc drop_dead_buffers {block moved} {
+  set moved_names [lmap instance $moved {$instance getName}]
+  set dropped {}
+  while 1 {
+    set dead {}
+    foreach instance [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$instance getMaster] getName]]} {
+        continue
+      }
+      set outputs {}
+      foreach iterm [$instance getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend outputs $iterm
+        }
+      }
+      if {[llength $outputs] != 1} {
+        continue
+      }
+      set net [[lindex $outputs 0] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      lappend dead $instance $net
+    }
+    if {![llength $dead]} {
+      break
+    }
+    foreach {instance net} $dead {
+      lappend dropped [$instance getName]
+      utl::info FLW 904 "eco: [$instance getName] drives nothing and is removed"
+      odb::dbInst_destroy $instance
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {[llength $dropped]} {
+    note "dead       [llength $dropped] cells that drove nothing removed"
+  }
+  set kept {}
+  foreach instance $moved name $moved_names {
+    if {$name ni $dropped} {
+      lappend kept $instance
+    }
+  }
+  return $kept
 }
 
 # Every signal net loses its wires; returns how many had them
