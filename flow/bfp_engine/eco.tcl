@@ -422,7 +422,7 @@ proc repair_on_extraction {first} {
 # New and changed cells legalized, and the changed nets without their
 # wires, routed globally; returns the changed nets
 proc settle_changes {block cells_before nets_before moved {tile_wires_off 0}} {
-  set moved [drop_dead_buffers $block $moved]
+  set moved [drop_dead_buffers $block $nets_before $moved]
   lassign [legalize_changes $block $cells_before $moved] spread placed
   lassign [changes_since $block $cells_before $nets_before] counts changed_nets
   lassign $counts added resized threshold removed
@@ -442,53 +442,55 @@ proc settle_changes {block cells_before nets_before moved {tile_wires_off 0}} {
   return $changed_nets
 }
 
-# Buffers, delay cells and inverters whose output drives nothing, with
-# their output nets, until none is left; returns the moved cells that
-# remain. A clock gate moved to the input of the delay buffer that clocked
-# it alone (advance_late_gates), or a leaf whose registers all went to a
-# clone (rehang_late_port_registers), leaves such a cell, and its output
-# net then has one pin, which the global router gives no guide and the
-# detailed router refuses (DRT-0222 in the release run's touch round, on
-# u_result_path_u_gate_u_icg_1_clock_delay_3/Y).
-proc drop_dead_buffers {block moved} {
+# Buffers, delay cells and inverters that this session left driving
+# nothing, with their output nets; returns the moved cells that remain. A
+# clock gate moved to the input of the delay buffer that clocked it alone
+# (advance_late_gates), or a leaf whose registers all went to a clone
+# (rehang_late_port_registers), leaves such a cell. Its output net then
+# has one pin, which the global router gives no new guide and the detailed
+# router refuses (DRT-0222 in the release run's touch round, on
+# u_result_path_u_gate_u_icg_1_clock_delay_3/Y). Only nets that had more
+# than one pin at the session's start count, so that the tree's dummy
+# loads and the spine's buffers on unused tile outputs stay, and a cell is
+# removed only where its input net keeps another load, so that no new
+# one-pin net is made.
+proc drop_dead_buffers {block nets_before moved} {
   set moved_names [lmap instance $moved {$instance getName}]
-  set dropped {}
-  while 1 {
-    set dead {}
-    foreach instance [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$instance getMaster] getName]]} {
-        continue
+  set dead {}
+  foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]]
+        || ![dict exists $nets_before [$net getName]]
+        || [llength [dict get $nets_before [$net getName]]] < 2} {
+      continue
+    }
+    set driver [lindex $iterms 0]
+    set instance [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$instance getMaster] getName]]} {
+      continue
+    }
+    set input [$instance findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $instance} {
+        incr loads
       }
-      set outputs {}
-      foreach iterm [$instance getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend outputs $iterm
-        }
-      }
-      if {[llength $outputs] != 1} {
-        continue
-      }
-      set net [[lindex $outputs 0] getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        continue
-      }
+    }
+    if {$loads} {
       lappend dead $instance $net
     }
-    if {![llength $dead]} {
-      break
-    }
-    foreach {instance net} $dead {
-      lappend dropped [$instance getName]
-      utl::info FLW 904 "eco: [$instance getName] drives nothing and is removed"
-      odb::dbInst_destroy $instance
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-    }
   }
-  if {[llength $dropped]} {
-    note "dead       [llength $dropped] cells that drove nothing removed"
+  set dropped {}
+  foreach {instance net} $dead {
+    lappend dropped [$instance getName]
+    utl::info FLW 904 "eco: [$instance getName] drives nothing and is removed"
+    odb::dbInst_destroy $instance
+    odb::dbNet_destroy $net
   }
+  note "dead       [llength $dropped] cells left driving nothing removed"
   set kept {}
   foreach instance $moved name $moved_names {
     if {$name ni $dropped} {
