@@ -22,7 +22,7 @@ own-check step keeps its exit status (README, section Use).
 ======================= ==========================================
 Item                    Value
 ======================= ==========================================
-Commit                  cloned at e65bc16, brought to the next commit (section 2)
+Commit                  522285c (cloned at e65bc16, section 2)
 Started                 2026-12-28 14:31 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
 State                   tile stage (section 4)
@@ -78,12 +78,24 @@ not end.
 
 The present run was cloned at commit e65bc16, which has the same flow as
 33a6106, and started at 14:31 UTC. Before its engine stage began, the
-clone was brought to the next commit, which raises the bound of access
+clone was brought to commit 483f3f1, which raises the bound of access
 sessions after one route from two to four (``ECO_ACCESS_TRIES``): the
 third run's first mend round stopped twice before it routed, and its
 fourth had stopped once. ``engine.mk`` is not among the files that the
 ECO marks are keyed on, and the bound changes nothing else, so the run
 takes the third run's path up to any fifth stop in one route.
+
+At 17:05 UTC the touch round's route stopped with DRT-0222 on a delay
+buffer that the touch session had left driving nothing
+(engine_route.rst, section 19.12). The clone was brought to commit
+53e3eee, which removes such cells, and then to 522285c, which narrows
+that step after the first form removed 125 cells and stopped the route
+on tile outputs. The touch session is the first session that the change
+reaches, so each time the key in ``eco_done`` was set by hand to the key
+of the new scripts (7b6c22e to 0e6d40e, then to d537ff5, in their first
+seven digits), the touch session's mark was removed, and the marks of
+the repair, route and finish sessions were kept. The run was resumed at
+17:14 UTC, and the touch round's route began at 17:20 UTC.
 
 3 Stages of the third run
 =========================
@@ -210,6 +222,8 @@ ECO repair session                     5 min        setup -80.8 ps at SS
 ECO route session                      43.0 min     0 violations
 ECO finish session                     1 min        setup -26.1 ps at SS
 ECO touch session                      4 min        setup +17.8 ps (estimate)
+ECO touch round route                  stopped      DRT-0222 (section 2)
+ECO touch session, at 522285c          6 min        setup +17.8 ps (estimate)
 ECO touch round route                  running
 ====================================== ============ =====================
 
@@ -227,4 +241,6 @@ The touch session read its worst setup endpoint at
 ``u_tile_7/cfg_seed[9]`` (-26.0 ps) and its worst hold endpoint at
 ``u_group0/u_bank_exponent/u_ram/addr_in[6]`` (-25.1 ps at FF), and
 ended on its placement estimate at setup +17.8 ps at SS and hold +3.5 ps
-at FF, with 55 pins over the transition limit and 1,201 changed nets.
+at FF, with 55 pins over the transition limit and 1,201 changed nets. At
+commit 522285c it removed the one delay buffer left driving nothing and
+handed 1,200 changed nets to the route.

@@ -87,7 +87,8 @@ Open (signoff/pending is empty):
   `ENGINE_MEND_ROUNDS` mend rounds (5), which route only the nets that
   they change and keep every other net's wires (a route that finds a pin
   without an access point takes that pin's net off its wires and runs
-  again), and ends with the trade
+  again, and a cell that a session leaves driving nothing is removed
+  before its route), and ends with the trade
   session, which steps cells in threshold voltage without a route. The
   recorded build ran its mend rounds with the scripts of four commits
   (engine.mk says which); a run from here uses the current session in
@@ -99,7 +100,7 @@ Open (signoff/pending is empty):
   +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
-  commit e65bc16, brought to the commit after it, started at 14:31 UTC on
+  commit e65bc16, brought to 522285c, started at 14:31 UTC on
   2026-12-28 and resumes after each stop (runs/release.rst). A third run,
   cloned at 220e0df, had built the tile (equal to tile-route-6) and taken
   the engine to its fourth mend round before its build folder was lost
