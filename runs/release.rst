@@ -224,7 +224,10 @@ ECO finish session                     1 min        setup -26.1 ps at SS
 ECO touch session                      4 min        setup +17.8 ps (estimate)
 ECO touch round route                  stopped      DRT-0222 (section 2)
 ECO touch session, at 522285c          6 min        setup +17.8 ps (estimate)
-ECO touch round route                  running
+ECO touch round route                  46.1 min     0 violations
+ECO touch round finish                 1 min        setup -89.6 ps at SS
+ECO mend round 1                       6 min        setup -8.7 ps (estimate)
+ECO mend round 1 route                 running
 ====================================== ============ =====================
 
 The ECO stage's repair session read the routed extraction at setup -80.8
@@ -244,3 +247,22 @@ ended on its placement estimate at setup +17.8 ps at SS and hold +3.5 ps
 at FF, with 55 pins over the transition limit and 1,201 changed nets. At
 commit 522285c it removed the one delay buffer left driving nothing and
 handed 1,200 changed nets to the route.
+
+The touch round's route took 46.1 minutes and ended with 0 violations. Its
+finish session read setup -89.6 ps at SS (TNS -1,127.9 ps), hold +2.9 ps
+at FF and 55 pins over the transition limit. The worst setup endpoints
+were again the data pins of u_group0/u_bank_2/u_ram (``wd_in[43]`` at
+-89.6 ps, ``wd_in[56]`` at -88.2 ps), as in the third run's touch round
+(``wd_in[55]`` at -123.1 ps). The touch round takes every net off its
+wires and routes the die again, and its repair on the placement estimate
+(+17.8 ps) did not hold on the routed extraction.
+
+The first mend session made 41 delay cells faster (setup -43.6 ps),
+routed 41 nets over the transition limit and two tile clocks again, 20 of
+them on guides laid by hand, and repaired with the 55 ps tile edge
+margin. It ended on its estimate at setup -8.7 ps at SS
+(``u_load_unit/rows_low[8]``) and hold -19.1 ps at FF
+(``u_load_unit/rows_low[16]``), with 0 pins over the transition limit,
+and handed 580 changed nets, the 41 nets and the two tile clocks to its
+route, with 28,534 nets keeping their wires. The third run's first mend
+session had ended at +20.1 ps and +9.8 ps.
