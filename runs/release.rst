@@ -227,7 +227,10 @@ ECO touch session, at 522285c          6 min        setup +17.8 ps (estimate)
 ECO touch round route                  46.1 min     0 violations
 ECO touch round finish                 1 min        setup -89.6 ps at SS
 ECO mend round 1                       6 min        setup -8.7 ps (estimate)
-ECO mend round 1 route                 running
+ECO mend round 1 route                 36.1 min     after 1 stop
+ECO mend round 1 finish                1 min        setup -96.3 ps at SS
+ECO mend round 2                       7 min        setup +17.8 ps (estimate)
+ECO mend round 2 route                 running
 ====================================== ============ =====================
 
 The ECO stage's repair session read the routed extraction at setup -80.8
@@ -266,3 +269,24 @@ margin. It ended on its estimate at setup -8.7 ps at SS
 and handed 580 changed nets, the 41 nets and the two tile clocks to its
 route, with 28,534 nets keeping their wires. The third run's first mend
 session had ended at +20.1 ps and +9.8 ps.
+
+The first mend round's route stopped 9 minutes in with DRT-1231 on
+``u_exponent_unit/a_less_reference[2]$_DFFE_PP_/SE`` (net15015, a scan
+enable net that had kept its wires); the access session took that net's
+wires off, and the route ended with 0 violations after 36.1 minutes. Its
+finish session read setup -96.3 ps at SS (TNS -456.6 ps), hold -16.9 ps at
+FF and 5 pins over the transition limit. The worst setup endpoints were
+the load unit's ``rows_low`` registers (``rows_low[48]`` at -96.3 ps,
+``rows_low[32]`` at -82.0 ps), the worst hold endpoints the writeback
+registers (``writeback_square[254]`` at -16.9 ps at FF).
+
+The second mend session made 37 delay cells on those paths faster, which
+took setup to -6.5 ps before any other repair: the first mend session had
+given 77 pins a delay cell for hold at FF, most of them on the same
+``rows_low`` and ``rows_high`` registers whose setup it had repaired,
+and on the routed extraction those cells cost setup at SS. The same
+registers were the worst setup endpoints after each of the third run's
+mend rounds. The second mend session ended on its estimate at setup
++17.8 ps at SS and hold +1.6 ps at FF, with 172 changed nets and 4 nets
+over the transition limit routed again, and 29,012 nets keeping their
+wires.
