@@ -282,9 +282,10 @@ registers (``writeback_square[254]`` at -16.9 ps at FF).
 
 The second mend session made 37 delay cells on those paths faster, which
 took setup to -6.5 ps before any other repair: the first mend session had
-given 77 pins a delay cell for hold at FF, most of them on the same
-``rows_low`` and ``rows_high`` registers whose setup it had repaired,
-and on the routed extraction those cells cost setup at SS. The same
+given 77 pins a delay cell for hold at FF, after its setup repair, and
+its worst hold endpoints were the same ``rows_low`` and ``rows_high``
+registers; on the routed extraction the delay cells on their paths cost
+setup at SS. How many of the 77 stand on those paths was not counted. The same
 registers were the worst setup endpoints after each of the third run's
 mend rounds. The second mend session ended on its estimate at setup
 +17.8 ps at SS and hold +1.6 ps at FF, with 172 changed nets and 4 nets
