@@ -94,23 +94,26 @@ Open (signoff/pending is empty):
   (engine.mk says which); a run from here uses the current session in
   every round and has not been made.
 - Constraint mends (runs/constraints.rst): the engine has not been
-  routed and signed off under them. On the release run's tree database
+  routed and signed off under them. On the third release run's tree database
   the scan hops into the 26 synchronizer first stages read +6.1 ps of hold
   at FF at worst (no path before), the SRAM setup check 55 ps, and scan_en
   +3,468.2 ps of setup and +78.1 ps of hold in shift mode. The hand-off
   SDCs with the mended exceptions are written by the release run.
 - Release 1.0: the release run, `make signoff` from a clean clone at
-  commit e65bc16, brought to 522285c, started at 14:31 UTC on
-  2026-12-28 and resumes after each stop (runs/release.rst). A third run,
-  cloned at 220e0df, had built the tile (equal to tile-route-6) and taken
-  the engine to its fourth mend round before its build folder was lost
-  with the machine. Its finish sessions read setup -123.1 ps at SS after
-  the touch round and -113.9, -24.3 and -28.9 ps after mend rounds 1 to 3
-  (hold -3.1 ps at FF after round 3), so the routed engine had not yet
-  met setup under the mended constraints. From that run's stage times, a
-  run takes about 9 hours to the end of the ECO stage, and sign-off,
-  hand-off and the own checks about 3 more. The release run before it,
-  at commit 473ff98, was lost with the machine in the same way.
+  commit e65bc16, brought to 522285c, started at 14:31 UTC on 2026-12-28
+  and resumes after each stop (runs/release.rst). Its tile's trade stage
+  read setup +21.4 ps at SS, as tile-route-6. Its engine's finish sessions
+  read setup -26.1 ps at SS after the first ECO round, -89.6 ps after the
+  touch round and -96.3 ps after the first mend round (hold -16.9 ps at
+  FF), so the routed engine has not yet met setup under the mended
+  constraints; the second mend round was routing when this was written.
+  After each mend round the worst setup endpoints are the load unit's
+  `rows_low` registers, whose paths the same round's hold repair at FF
+  gave delay cells. A third run, cloned at 220e0df, reached the fourth
+  mend round (finish setup -28.9 ps at SS after the third) before its
+  build folder was lost with the machine, as the run at commit 473ff98
+  had been. A run takes about 9 hours to the end of the ECO stage, and
+  sign-off, hand-off and the own checks about 3 more.
 - The global router halves M6 over every tile, because it takes M6 for a
   transition layer (VIA67's landing is 0.84 of the M6 pitch and the tile
   obstructs M5). Far tile inputs therefore go round by the channels, and
