@@ -25,7 +25,7 @@ Item                    Value
 Commit                  522285c (cloned at e65bc16, section 2)
 Started                 2026-12-28 14:31 UTC
 Command                 ``make signoff`` (NUM_CORES 8, ENGINE_CORES 12)
-State                   tile stage (section 4)
+State                   engine, ECO stage, third mend round (section 4)
 ======================= ==========================================
 
 2 Attempts
@@ -230,7 +230,9 @@ ECO mend round 1                       6 min        setup -8.7 ps (estimate)
 ECO mend round 1 route                 36.1 min     after 1 stop
 ECO mend round 1 finish                1 min        setup -96.3 ps at SS
 ECO mend round 2                       7 min        setup +17.8 ps (estimate)
-ECO mend round 2 route                 running
+ECO mend round 2 route                 34.2 min     after 1 stop
+ECO mend round 2 finish                1 min        setup -6.0 ps at SS
+ECO mend round 3                       running
 ====================================== ============ =====================
 
 The ECO stage's repair session read the routed extraction at setup -80.8
@@ -291,3 +293,11 @@ mend rounds. The second mend session ended on its estimate at setup
 +17.8 ps at SS and hold +1.6 ps at FF, with 172 changed nets and 4 nets
 over the transition limit routed again, and 29,012 nets keeping their
 wires.
+
+The second mend round's route stopped 10 minutes in with DRT-1231 on the
+same net as the first round's, net15015, which the first round's access
+session had taken off its wires and its route had laid again. After the
+access session the route ended with 0 violations in 34.2 minutes. Its
+finish session read setup -6.0 ps at SS (TNS -12.0 ps), hold +1.3 ps at
+FF and 2 pins over the transition limit, the nearest of any finish
+session so far. The third mend round began at 19:53 UTC.
