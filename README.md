@@ -104,9 +104,10 @@ Open (signoff/pending is empty):
   and resumes after each stop (runs/release.rst). Its tile's trade stage
   read setup +21.4 ps at SS, as tile-route-6. Its engine's finish sessions
   read setup -26.1 ps at SS after the first ECO round, -89.6 ps after the
-  touch round and -96.3 ps after the first mend round (hold -16.9 ps at
-  FF), so the routed engine has not yet met setup under the mended
-  constraints; the second mend round was routing when this was written.
+  touch round, -96.3 ps after the first mend round and -6.0 ps after the
+  second (hold +1.3 ps at FF), so the routed engine has not yet met setup
+  under the mended constraints; the third mend round was under way when
+  this was written.
   After each mend round the worst setup endpoints are the load unit's
   `rows_low` registers, whose paths the same round's hold repair at FF
   gave delay cells. A third run, cloned at 220e0df, reached the fourth
