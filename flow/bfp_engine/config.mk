@@ -153,6 +153,13 @@ export CAP_MARGIN             = 10
 # the slow edge, and 35.9 ps in u_tile_3 behind a straight wire).
 export TILE_EDGE_MARGIN      ?= 55
 
+# The trade session steps the paths of engine outputs fed from a tile
+# output to this much more than its setup margin (eco.tcl,
+# step_port_thresholds): flat timing of engine-release read scan_out[0],
+# behind u_tile_7's scan_out_buffer_0, 68.3 ps worse than the engine's view
+# (-1.6 against +66.7 ps at SS).
+export TILE_PORT_MARGIN      ?= 70
+
 # ----------------------------------------------------------------------------
 # Routing and reports
 # ----------------------------------------------------------------------------

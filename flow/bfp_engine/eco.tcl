@@ -1049,6 +1049,63 @@ proc tile_edge_margin {block margin} {
   return $pins
 }
 
+# The worst setup path to an engine port at SS, as its slack and text
+proc worst_port_path {port} {
+  return [worst_path [get_ports $port]]
+}
+
+# Engine outputs fed from a tile output. The tile's view reads such a path
+# better than flat timing does: on engine-release, scan_out[0] from
+# u_tile_7's scan_out_buffer_0 met setup at SS by 66.7 ps in the engine's
+# view and missed it by 1.6 ps in flat timing, where that buffer (BUFx2 at
+# R threshold voltage, inside the tile) drove 29.4 fF with 183.6 ps of slew
+# and the wire to the first engine buffer took 96.0 ps. tile_edge_margin's
+# clock uncertainty reaches registers only, so these ports take their
+# margin in step_port_thresholds. Returns the output ports whose worst
+# setup path at SS in the functional view passes a tile pin and has less
+# than limit of slack, each with its slack.
+proc tile_fed_ports {limit} {
+  set_case_analysis 0 [get_ports scan_en]
+  set ports {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name $port]
+    lassign [worst_port_path $name] slack text
+    if {$slack ne "" && $slack < $limit && [regexp {\(bfp_tile\)} $text]} {
+      lappend ports $name $slack
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $ports
+}
+
+# Setup at engine outputs fed from a tile output, by threshold voltage
+# alone, to the target in the engine's view: each cell of the port's worst
+# path outside the tiles steps from R to L to SL while the port is under
+# the target and hold through the cell at FF keeps hold_margin (as
+# step_path_thresholds does for pins). Returns the number of steps.
+proc step_port_thresholds {ports target hold_margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  set steps 0
+  foreach {port slack} $ports {
+    set cells [threshold_cells [lindex [worst_port_path $port] 1]]
+    utl::info FLW 896 "eco: $port at $slack ps, [llength $cells] cells at R or L threshold voltage on its path"
+    foreach name $cells {
+      incr steps [step_cell_threshold $name $port [list port_setup_slack $port] $target $hold_margin]
+    }
+    note "port       $port from [format %.1f $slack] to [format %.1f [port_setup_slack $port]] ps at SS"
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $steps
+}
+
+# Worst setup slack of an engine port at SS
+proc port_setup_slack {port} {
+  return [lindex [worst_port_path $port] 0]
+}
+
 # A tile clock net routed again over the inner tile loses its detour's
 # delay: routed on its placement estimate, u_tile_3's clock came some 75 ps
 # earlier at SS than round the channels, and 17 of its inputs (cfg_seed[7]
@@ -1333,6 +1390,14 @@ if {$step eq "trade"} {
   set stepped [step_path_thresholds $margin $::env(HOLD_SLACK_MARGIN)]
   note "[slack_line stepped] with the tile edge margin, $stepped threshold voltage steps"
   unset_clock_uncertainty -setup $margin_pins
+
+  # Engine outputs fed from a tile output, to the margin that flat timing
+  # asks of them
+  set port_target [expr {$margin + $::env(TILE_PORT_MARGIN)}]
+  set ports [tile_fed_ports $port_target]
+  set port_steps [step_port_thresholds $ports $port_target $::env(HOLD_SLACK_MARGIN)]
+  note "[slack_line ports] [expr {[llength $ports] / 2}] outputs fed from a tile output under\
+    [format %.0f $port_target] ps, $port_steps threshold voltage steps on their paths"
   foreach instance [$block getInsts] {
     set old [dict get $masters_before [$instance getName]]
     set new [$instance getMaster]
