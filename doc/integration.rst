@@ -22,10 +22,8 @@ byte, and the engine on engine-release. Section 12 lists every known
 limitation and its reason. The figures of this datasheet come from the
 routed databases of the runs named beside them. The release run's ``make
 handoff`` wrote the hand-off views and its read-back checks passed; the
-track, clock-arrival and read-back figures below are that run's. The pin
-table and the supply-strap table of section 5 are still those of
-handoff-8 (engine-eco-13 and tile-route-3) and were not read again from
-the release run's LEF, whose 513 signal pins match the netlist's ports.
+track, clock-arrival and read-back figures below are that run's, and the
+pin and supply-strap tables of sections 3 and 4 were read from its LEF.
 Every figure that names one of these runs will change with the next
 build.
 
@@ -35,10 +33,10 @@ The outline is given in the following table.
 Item                         Value                                     Run
 ============================ ========================================= ==============
 Size                         362.880 x 272.160 um (98,761 um2)         engine-release
-LEF class                    BLOCK                                     handoff-6
+LEF class                    BLOCK                                     release run
 Placement                    R0 or MX (section 5)
-Signal pins                  513, on M5 at the south edge              handoff-6
-Supply pins                  VDD and VSS on M8 and M9                  handoff-6
+Signal pins                  513, on M5 at the south edge              release run
+Supply pins                  VDD and VSS on M8 and M9                  release run
 Routing layers used          M1 to M7, every third M7 track left open
 Tile outline                 51.408 x 129.600 um, eight placements     tile-route-6
 ============================ ========================================= ==============
@@ -92,7 +90,7 @@ recorded in runs/handoff.rst.
 Every signal pin of the engine is a 0.024 x 0.240 um rectangle on M5 at the
 south edge (y = 0), within x = 132.288 to 230.616 um of the macro's left edge.
 The pins are grouped by interface as given in the following table, in the
-engine's LEF of handoff-8.
+engine's LEF of the release run.
 
 ================= =================================================== ===== ===================== =======
 Interface         Ports                                               Pins  x (um)                Clock
@@ -126,14 +124,14 @@ engine interface, section 7.
 ---------------
 
 The supply pins are the straps of the engine's two top layers, given in the
-following table from the LEF of handoff-8. Each M8 strap runs the whole
+following table from the LEF of the release run. Each M8 strap runs the whole
 width of the macro and each M9 strap nearly its whole height.
 
 ====== ===== ============ ====== ======= ============ =============================
 Net    Layer Direction    Width  Pitch   Straps       First centre line
 ====== ===== ============ ====== ======= ============ =============================
-VDD    M8    horizontal   1.6 um 8.64 um 31           y = 6.59 um
-VSS    M8    horizontal   1.6 um 8.64 um 32           y = 2.27 um
+VDD    M8    horizontal   1.6 um 8.64 um 31           y = 7.13 um
+VSS    M8    horizontal   1.6 um 8.64 um 32           y = 2.81 um
 VDD    M9    vertical     1.6 um 8.64 um 42           x = 6.32 um
 VSS    M9    vertical     1.6 um 8.64 um 42           x = 2.00 um
 ====== ===== ============ ====== ======= ============ =============================
@@ -423,10 +421,10 @@ Tile view at the engine's edge             The tile's Liberty view has single-va
                                            edge at a tile pin; it read 43 to 45 ps optimistic against flat
                                            timing on engine-eco-12. The engine repairs its tiles' edges
                                            with 55 ps of margin at its clock pins and at registers that
-                                           capture a tile output. Flat timing of engine-release fails by
-                                           1.6 ps at SS on scan_out[0] in func mode (a tile output into an
-                                           engine output, which the margin does not cover); every other
-                                           path meets, with hold +0.9 ps at FF
+                                           capture a tile output, and steps the paths of its outputs fed
+                                           from a tile output to 70 ps over its setup margin. Flat timing
+                                           of engine-release passes with setup +8.4 ps at SS and hold
+                                           +0.9 ps at FF
 Earliest clock-to-output                   A Liberty output has one table, the latest path's, so the hold of an
                                            SoC register that captures an engine output is optimistic by up
                                            to 465 ps at SS on the Liberty view (section 9)

@@ -166,7 +166,9 @@ session's threshold-voltage steps, with the figures of its sign-off run,
 SIGNOFF PASS (section 19.8). engine-release is the release run's engine
 (release.rst), built from synthesis under the mended constraints through
 the ECO stage's five mend rounds, the split round and the trade session,
-with the figures of its sign-off run, SIGNOFF PASS; its databases stand
+whose last run (commit 902d424) also stepped the path of ``scan_out[0]``,
+with the figures of its sign-off run, SIGNOFF PASS, and flat timing
+passing (signoff.rst, section 16); its databases stand
 in the release run's build folder, not in the base folders of the
 working checkout.
 

@@ -465,12 +465,14 @@ Each is run by ``make own-checks``, and ``make check-layout-bad``, ``make
 check-flat-timing-bad`` and ``make check-sim-bad`` require each to fail on
 its planted fault.
 
-15 Release run (tile-route-6 and engine-release)
-================================================
+15 Release run, first sign-off (tile-route-6 and engine-release)
+================================================================
 
 The release run (release.rst) signed off both levels under the mended
 constraints, in its own build folder, from its clone at commit bfc9a7b
-(the tile's first release-bars run at 522285c).
+(the tile's first release-bars run at 522285c). This section is the
+sign-off of the split round's trade session; section 16 is that of the
+final database, after the port steps.
 
 * ``signoff run signoff/bfp_tile.toml --release -j 3`` at 522285c, 30
   minutes: **SIGNOFF PASS bfp_tile**, 28 checks passed, record among them;
@@ -525,10 +527,54 @@ Flat timing (``make check-flat-timing``, on the record run's parasitics,
 ``scan_out[0]`` port, from ``u_tile_7/lanes[2].dot/compressed_rows[85]``
 through the tile's ``scan_out_buffer_0`` (BUFx2_ASAP7_75t_R driving 29.4
 fF of engine wire with 183.6 ps of slew), with every other mode and
-corner passing and hold +0.9 ps at FF (reports/release_engine_flat_timing.txt).
+corner passing and hold +0.9 ps at FF (reports/release_engine_flat_timing_first.txt).
 Sign-off, with the tile's Liberty view, reads that output above +28.4 ps,
 and the ECO stage's 55 ps margin for the view's gap does not cover an
 engine output fed from a tile output. ``make signoff`` therefore ended
-with status 2 for this step and 0 for the 14 others. The miss is listed in
-``signoff/pending`` (flat_timing), which was empty during the release
-run's sign-off runs.
+with status 2 for this step and 0 for the 14 others. The miss was listed
+in ``signoff/pending`` (flat_timing), which was empty during the release
+run's sign-off runs, until section 16's sign-off.
+
+16 Release run, second sign-off (engine-release after the port steps)
+=====================================================================
+
+The trade session was run again at commit 902d424 (release.rst, section
+6). It stepped five engine cells on ``scan_out[0]``'s path from L to SL,
+with no change of footprint or wire, and the finish session wrote the GDS
+again. Both levels were signed off on it from the clone at 902d424.
+
+* ``signoff run signoff/bfp_engine.toml --record -j 8``, 22 minutes:
+  **SIGNOFF FAIL bfp_engine** on levels alone ("no run of its own has
+  judged this GDS"), since ``make signoff-tile`` had started at the same
+  second and emptied the tile's output folder. Every other check passed.
+* ``make signoff-tile`` (4 cores), 15 minutes: **SIGNOFF PASS bfp_tile**,
+  status 0.
+* ``make signoff-engine`` (7 cores), 25 minutes: **SIGNOFF PASS
+  bfp_engine**, 30 checks passed, levels among them ("build/signoff/bfp_tile/report.json
+  says PASS") and record among them (16 of 16 figures).
+* ``signoff run signoff/bfp_engine.toml --release -j 5``, 36 minutes:
+  **SIGNOFF PASS bfp_engine**, 30 checks passed, record among them.
+* ``signoff run signoff/bfp_engine.toml --record -j 7``, run again after
+  the tile's run had passed, 27 minutes: **SIGNOFF PASS bfp_engine**, 29
+  checks passed, levels among them; ``runs/signoff.csv`` unchanged.
+* ``signoff run signoff/bfp_tile.toml --release -j 8``, 8 minutes:
+  **SIGNOFF PASS bfp_tile**, 28 checks passed.
+* ``make signoff``, run again in the clone: it started nothing and ended
+  with status 0, each of its 15 steps with status 0.
+
+The engine's figures are those of section 15, to the digits that
+``runs/signoff.csv`` keeps: setup +15.2 ps at SS (st_ready into
+``u_result_path/_2937__feed/ENA``), hold +10.2 ps at FF, 0 pins over the
+transition limit, hclk +490.7 ps and +10.4 ps, IR drop VSS 0.99% and VDD
+0.97%, power 211.5 mW (193.3 mW in the macros), leakage 2.362 mW, and
+mutants 28 of 30 and 19 of 20. DRC (0 marks on 208 windows) and LVS pass.
+
+Flat timing (``make check-flat-timing``, on the record run's parasitics,
+24 minutes) **passes**: setup +8.4 ps at SS in func mode
+(``u_sequencer/cfg_seed[3]`` into ``u_tile_7/lfsr/state[6]``), hold +0.9
+ps at FF, and ``scan_out[0]`` at +27.3 ps at SS against -1.6 ps before (a
+scratch run of ``scripts/flat_timing.py --paths 400``, func mode at SS)
+(reports/release_engine_flat_timing.txt). ``make handoff``, the own
+checks and their planted faults, and ``make check-flat-timing-bad``
+ended with status 0. ``signoff/pending`` is empty.
+

@@ -17,18 +17,17 @@ Both levels give **SIGNOFF PASS** under the mended constraints
 (runs/constraints.rst) in the release run, `make signoff` from a clean
 clone (runs/release.rst): the tile on tile-route-6, which the run rebuilt
 byte for byte, and the engine on engine-release (setup +15.2 ps at SS,
-hold +10.2 ps at FF, 0 pins over the transition limit). Both levels also pass the release bars
-(`signoff run --release`, SIGNOFF PASS). The project's own flat timing
-check across both levels **fails** by 1.6 ps: setup at SS in the
-functional mode on one path, from a u_tile_7 scan flip-flop out of the
-tile's `scan_out[0]` to the engine's `scan_out[0]` port (section Status),
-so `make signoff` ended with that step's status 2 and every other step's
-0, and Release 1.0 is not complete. The run
+hold +10.2 ps at FF, 0 pins over the transition limit). Both levels also
+pass the release bars (`signoff run --release`, SIGNOFF PASS), and the
+project's own flat timing check across both levels passes (setup +8.4 ps
+at SS, hold +0.9 ps at FF). The run
 is not one uninterrupted `make signoff`: it was stopped and resumed, its
-clone was brought forward seven times to mend faults that the run met, the
-ECO stage's key was set by hand after each change of its scripts, and its sign-off steps ran side
-by side (runs/release.rst, sections 2 and 5). A run of the final commit
-from a clean clone has not been made.
+clone was brought forward eight times to mend faults that the run met, the
+ECO stage's key was set by hand after each change of its scripts, the
+dates of two files were set back where their change was shown not to
+alter a stage's result, and its sign-off steps ran side by side
+(runs/release.rst, sections 2, 5 and 6). A run of the final commit from a
+clean clone has not been made, so Release 1.0 is not claimed.
 
 ## Targets and results
 
@@ -36,11 +35,12 @@ Each figure names the run that gave it; runs/ holds the records. The
 tile's figures are of tile-route-6, built at commit 220e0df with the
 mended constraints and rebuilt byte for byte by the release run; the
 engine's of engine-release, the release run's engine, whose ECO stage ran
-with the scripts of commits e65bc16 to bfc9a7b (runs/release.rst).
+with the scripts of commits e65bc16 to bfc9a7b and whose trade session ran
+again at commit 902d424 (runs/release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +21.4 ps at SS, hold +6.0 ps at FF (both modes); engine setup +15.2 ps at SS, hold +10.2 ps at FF (both modes); flat across both levels setup -1.6 ps at SS (1 endpoint, `scan_out[0]` in func), hold +0.9 ps at FF: **fails** | release run: tile-route-6 and engine-release sign-off, make check-flat-timing |
+| Compute clock at SS, 5% OCV, 28 ps uncertainty | 938 ps | tile setup +21.4 ps at SS, hold +6.0 ps at FF (both modes); engine setup +15.2 ps at SS, hold +10.2 ps at FF (both modes); flat across both levels setup +8.4 ps at SS, hold +0.9 ps at FF (both modes) | release run: tile-route-6 and engine-release sign-off, make check-flat-timing |
 | Fabric clock | 2.5 ns | engine setup +490.7 ps at SS, hold +10.4 ps at FF on hclk paths | engine-release sign-off |
 | Throughput at K = 64 | 16 cycles a square | 16.00 | bench, test=workload |
 | Pass results against the model | bit for bit | 12 of 12 bench runs on RTL; forward, backward and weight-gradient passes in both rounding modes on the final netlists of engine-release and tile-route-6 | signoff --only bench, make check-netlist-passes (release run) |
@@ -66,39 +66,29 @@ stitching at both levels, both levels to GDS with SIGNOFF PASS under the
 mended constraints in the release run (tile-route-6 and engine-release),
 the tile's views at SS, TT and FF, the hand-off views of both levels with
 their read-back checks (`make handoff` in the release run), the
-integration notes (doc/integration.rst, whose pin and strap tables are
-still handoff-8's), the engine's power grid (IR drop and DRC pass), and the own
-checks for utilization and channels, SLVT share, reserved M7 tracks, scan
-shift, latency, four-state reset and the netlist passes, each with its
-planted faults, in the release run. The flat timing check rejected its
-planted fault there too, but fails on the design (below).
+integration notes (doc/integration.rst, with the pin and strap tables
+read from the release run's LEF), the engine's power grid (IR drop and
+DRC pass), and the own checks for flat timing, utilization and channels,
+SLVT share, reserved M7 tracks, scan shift, latency, four-state reset and
+the netlist passes, each with its planted faults, in the release run.
+signoff/pending is empty.
 
-Open (signoff/pending lists the flat timing miss):
+Open:
 
-- Flat timing fails on engine-release with tile-route-6
-  (runs/reports/release_engine_flat_timing.txt): setup -1.6 ps at SS in func mode at
-  the `scan_out[0]` port, from `u_tile_7/lanes[2].dot/compressed_rows[85]`
-  through the tile's `scan_out_buffer_0` (BUFx2, 29.4 fF of engine wire,
-  183.6 ps of slew at its output); every other mode and corner passes, and
-  hold is +0.9 ps at FF. Sign-off, with the tile's Liberty view, reads the
-  engine's outputs at +28.4 ps or more at SS. The ECO stage's 55 ps margin
-  for the tile view's gap covers the tiles' clock pins and the registers
-  that capture a tile output, but not an engine output port fed from a tile
-  output, so no session saw this path; at that port the tile's view
-  reads 66.7 ps at SS, 68 ps more than flat timing. In a scratch session
-  on engine-release's final database and the flow's extraction, six threshold
-  voltage steps of the engine's cells on the path (`wire19701`,
-  `wire19206`, `wire15950`, `wire15949` and `place14072` from L, and
-  `wire19195` from R, each to SL, same footprint, no route) took it to
-  +116.5 ps in that view, with hold at FF +321.9 ps. A trade session that
-  also margins engine outputs fed from tile outputs has not been built or
-  signed off. The tile's Liberty view has single-valued setup
-  arcs and clock-to-output tables indexed by load alone, so it does not
-  see the edge that the engine's wires bring to a tile pin; the mend
-  rounds and the trade session repair the tiles' edges with 55 ps of
-  setup margin (`TILE_EDGE_MARGIN`) for that gap, as measured on
-  engine-eco-12. A change of the tile or of the spine's wires needs the
-  flat check again.
+- Flat timing passes on engine-release with tile-route-6
+  (runs/reports/release_engine_flat_timing.txt), but with less margin
+  than the engine's own sign-off shows: the tile's Liberty view has
+  single-valued setup arcs and clock-to-output tables indexed by load
+  alone, so it does not see the edge that the engine's wires bring to a
+  tile pin. The mend rounds and the trade session repair the tiles' edges
+  with 55 ps of setup margin (`TILE_EDGE_MARGIN`) at the tiles' clock pins
+  and at the registers that capture a tile output, as measured on
+  engine-eco-12, and the trade session steps the paths of engine outputs
+  fed from a tile output to 70 ps over its own margin
+  (`TILE_PORT_MARGIN`), as measured at `scan_out[0]` on the first
+  sign-off of engine-release, which read -1.6 ps flat against +66.7 ps in
+  the engine's view. Both margins are measured figures, not bounds, and a
+  change of the tile or of the spine's wires needs the flat check again.
 - The ECO stage (`make engine-eco`, part of `engine-final`) repairs on
   the routed extraction and routes the whole die again, mends that
   routed database in a touch round and routes it again, mends it in
@@ -106,7 +96,8 @@ Open (signoff/pending lists the flat timing miss):
   they change and keep every other net's wires, gives each tile pin over
   the transition limit on a net shared by two tiles a driver of its own
   in a split round, and ends with the trade session, which steps cells in
-  threshold voltage without a route. A route that finds a pin without an
+  threshold voltage without a route, on paths within the setup margin and
+  on the paths of engine outputs fed from a tile output. A route that finds a pin without an
   access point takes that pin's net off its wires and runs again: in the
   release run every mend round's route stopped once on the same scan
   enable pin (net15015), which costs about 7 minutes a round; the cause in
